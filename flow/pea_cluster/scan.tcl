@@ -120,7 +120,7 @@ proc buffer_groups {net loads size master prefix} {
       set members [lrange $strip [expr {$row * [llength $strip] / $rows}] [expr {($row + 1) * [llength $strip] / $rows - 1}]]
       set name ${prefix}_${column}_$row
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_out]
       set x 0
       set y 0
       foreach member $members {

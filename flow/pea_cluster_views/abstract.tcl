@@ -1,7 +1,6 @@
 read_db $::env(IN_DB)
 
-# The abstract rests on the placed block, ahead of routing. Every layer that the
-# block uses, M1 to M5, is obstructed over the whole outline.
+# Every layer that the block uses, M1 to M5, is obstructed over the whole outline.
 write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF).new
 
 # SUPPLY PINS

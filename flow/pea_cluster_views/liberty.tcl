@@ -9,12 +9,13 @@ foreach lib $::env(LIBERTY) {
 if {![info exists ::env(TIMING_VIEWS)]} {
   utl::error FLW 41 "TIMING_VIEWS is not set"
 }
-read_sdc $::env(SDC)
 
-# The view is taken from the placed block with estimated wires and an ideal
-# clock, so its figures are estimates until the routed block replaces them.
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# With the tree built, the SDC propagates the clock and counts the port budgets
+# from the registers' mean arrival. The clock pin's insertion delay goes into the
+# view as its clock tree path, which the top's tree builder balances against.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 write_timing_model -library_name pea_cluster_$::env(CORNER) -cell_name pea_cluster $::env(OUT_LIB)

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set module [$inst getModule]
   set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_L] ${name}_scan_mux 0 $module]
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${name}_scan_enable_n 0 $module]
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${name}_scan_enable_inv 0 $module]
   set data [[$inst findITerm D] getNet]
   set muxed [odb::dbNet_create $block ${name}_scan_d]
   set enable_n [odb::dbNet_create $block ${name}_scan_enable_n]
@@ -250,7 +250,7 @@ proc buffer_groups {net loads size master prefix} {
     set name ${prefix}_$count
     incr count
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     set x 0
     set y 0
     foreach member $group {

@@ -1,0 +1,92 @@
+# Session set-up shared by the clock tree, routing and finishing stages of both levels.
+#
+# Environment: IN_DB, SDC, PLATFORM_DIR, LIBERTY (SS views), LIBERTY_FAST (FF views),
+# DONT_USE, SIGNAL_LAYERS, CLOCK_LAYERS.
+#
+# Setup is repaired at SS and hold at SS and FF. The SRAMs have a typical view
+# only, which serves both corners; the SDC derates it by 10%.
+
+proc backend_read {{built 0}} {
+  read_db $::env(IN_DB)
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach lib $::env(LIBERTY) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIBERTY_FAST) {
+    read_liberty -corner fast $lib
+  }
+  backend_sdc $built
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform's clock wire estimate is M2's; the tree runs on M4 and M5.
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(DONT_USE)
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+# With the tree built, the SDC measures the budgets' reference from the propagated
+# clock (at_mean_arrival), so it is read again after clock_tree_synthesis.
+proc backend_sdc {built} {
+  set ::clock_tree_built $built
+  utl::teeStringBegin
+  read_sdc $::env(SDC)
+  set log [utl::teeStringEnd]
+  if {[regexp {not found|no valid objects} $log]} {
+    utl::error FLW 50 "A constraint in $::env(SDC) matches nothing"
+  }
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Slack and counts of one stage, one line each, for the stage's summary file.
+proc backend_summary {path stage} {
+  set out [open $path.new w]
+  puts $out "stage $stage"
+  # The session's time unit is the kit's picosecond.
+  puts $out [format "setup_wns_ns %.3f" [expr {[sta::worst_slack -corner slow -max] / 1000.0}]]
+  puts $out [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack -corner slow -max] / 1000.0}]]
+  foreach corner {slow fast} {
+    puts $out [format "hold_wns_ns_$corner %.3f" [expr {[sta::worst_slack -corner $corner -min] / 1000.0}]]
+  }
+  set cells 0
+  set buffers 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[regexp {^(hold|clkbuf|clkload|rebuffer|split|wire)} [$inst getName]]} {
+      incr buffers
+    }
+  }
+  puts $out "cells $cells"
+  puts $out "flow_buffers $buffers"
+  puts $out [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+  close $out
+  file rename -force $path.new $path
+}
+
+# Hold endpoints under the margin at FF, counted by the pin that ends the path
+proc hold_endpoints {path} {
+  report_checks -corner fast -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 100000 \
+    -format end > $path.ends
+  set in [open $path.ends]
+  set counts {}
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\S+)/(\w+) +\S+ +\S+ +(-?[0-9.]+)} $line -> inst pin slack]} {
+      dict incr counts $pin
+    }
+  }
+  close $in
+  set out [open $path w]
+  dict for {pin count} $counts {
+    puts $out "$pin $count"
+  }
+  close $out
+}

@@ -1,0 +1,56 @@
+# GLOBAL ROUTING, REPAIR ON ROUTED WIRES AND ANTENNA DIODES
+# In: cts.odb. Out: grt.odb, grt/summary.txt, grt/*.rpt.
+# The stage stops with an error, after writing its reports, if any overflow is left.
+source [file dirname [info script]]/common.tcl
+backend_read 1
+
+file mkdir grt
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file grt/congestion.rpt
+
+# REPAIR
+# Each repair moves cells; the nets that it touches are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file grt/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file grt/congestion_repair_timing.rpt
+
+set ::grt_log [utl::teeStringEnd]
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file grt/antennas.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > grt/paths_max.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 > grt/paths_min_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > grt/drv.rpt
+backend_summary grt/summary.txt grt
+write_db grt.odb
+
+# OVERFLOW
+# Every routing call's congestion table is kept; the last one decides. A log
+# without one fails the stage.
+set tables [regexp -all -inline -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $::grt_log]
+if {![llength $tables]} {
+  utl::error FLW 55 "No congestion table was found in the global router's output"
+}
+set overflow [lindex $tables end]
+set out [open grt/summary.txt a]
+puts $out "overflow $overflow"
+close $out
+if {$overflow} {
+  utl::error FLW 53 "Global routing left an overflow of $overflow (grt/congestion*.rpt)"
+}
