@@ -8,10 +8,10 @@ SIGNOFF_CORES ?= 4
 CLUSTER_TOML := signoff/pea_cluster.toml
 
 .PHONY: check model-test function-cluster function-top early-cluster early-top signoff signoff-cluster signoff-top \
-        record clean
+        own-scripts own-script-tests latency-count slvt-share util-channels scan-shift reset-sim flat-timing clean
 
 # CONTINUOUS INTEGRATION
-check: model-test function-top function-cluster cluster early-cluster early-top
+check: model-test own-script-tests function-top function-cluster cluster early-cluster early-top
 
 # REFERENCE MODEL
 build/model/obj/Vmodel_tb: model/pea_model_pkg.sv tests/model_tb.sv
@@ -28,10 +28,10 @@ model-test: build/model/obj/Vmodel_tb
 function-top function-cluster: | model-test
 
 function-top:
-	signoff run $(TOP_TOML) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pea_top.function
+	signoff run $(TOP_TOML) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/pea_top.function
 
 function-cluster:
-	signoff run $(CLUSTER_TOML) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pea_cluster.function
+	signoff run $(CLUSTER_TOML) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/pea_cluster.function
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early-cluster: $(CLUSTER_BUILD)/placed.odb
@@ -41,13 +41,58 @@ early-top: $(TOP_BUILD)/synth.v
 	signoff run $(TOP_TOML) --early $< -j $(SIGNOFF_CORES) --out build/signoff/pea_top.early
 
 # SIGN-OFF
-signoff: signoff-cluster signoff-top
+# Each level is rebuilt to GDS, then judged whole.
+signoff: signoff-cluster signoff-top own-scripts
 
-signoff-cluster:
+signoff-cluster: $(CLUSTER_BUILD)/final.gds
 	signoff run $(CLUSTER_TOML) -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-cluster
+signoff-top: signoff-cluster $(TOP_BUILD)/final.gds
 	signoff run $(TOP_TOML) -j $(SIGNOFF_CORES)
+
+# OWN SCRIPTS
+# Each writes its log to build/own and exits non-zero on a miss or when it cannot run.
+OWN = build/own
+FINAL_NETLISTS = $(TOP_BUILD)/final.v $(CLUSTER_BUILD)/final.v
+$(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef: $(CLUSTER_BUILD)/final.odb ;
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+
+define own_script
+	@mkdir -p $(OWN)
+	set -o pipefail; $(2) 2>&1 | tee $(OWN)/$(1).log
+endef
+
+own-scripts: latency-count slvt-share util-channels scan-shift reset-sim flat-timing
+
+latency-count: $(FINAL_NETLISTS)
+	$(call own_script,latency_count,scripts/latency_count/run $^)
+
+slvt-share: $(CLUSTER_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	$(call own_script,slvt_share,scripts/slvt_share/run $^)
+
+util-channels: $(CLUSTER_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	$(call own_script,util_channels,scripts/util_channels/run $^)
+
+# Both levels flat with their extracted parasitics, two sessions at a time
+flat-timing: $(FINAL_NETLISTS) $(TOP_BUILD)/final.spef $(CLUSTER_BUILD)/final.spef
+	$(call own_script,flat_timing,FLAT_JOBS=2 scripts/flat_timing/run $(OWN)/flat_timing)
+
+# SELF-TESTS OF THE OWN SCRIPTS
+# Each script must fail on its bad input in tests/cases.
+define expect_fail
+	@mkdir -p $(OWN)
+	@if $(2) > $(OWN)/$(1).bad.log 2>&1; then echo "$(1): passed a bad input"; exit 1; fi
+	@grep -q " FAIL " $(OWN)/$(1).bad.log || { echo "$(1): no FAIL verdict on its bad input"; exit 1; }
+	@echo "$(1): fails on its bad input: $$(grep ' FAIL ' $(OWN)/$(1).bad.log | tail -1)"
+endef
+
+own-script-tests:
+	$(call expect_fail,latency_count,scripts/latency_count/run tests/cases/latency_bad/top.v \
+	  tests/cases/latency_bad/cluster.v --paths tests/cases/latency_bad/paths.txt)
+	$(call expect_fail,slvt_share,scripts/slvt_share/run tests/cases/slvt_bad/slvt_bad.def)
+	$(call expect_fail,util_channels,scripts/util_channels/run tests/cases/util_bad/util_bad.def \
+	  tests/cases/util_bad/util_bad.def)
+	tests/cases/flat_timing_bad/check $(CURDIR)/$(OWN)/flat_timing_selftest
 
 clean:
 	rm -rf build/*

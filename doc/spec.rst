@@ -310,7 +310,7 @@ Utilization counts standard cells with taps plus macros over the core area, and 
      - 132 x 112 um, 54.2%
      - 161.3 x 136.6 um core, 53.7% planned, 52.5% placed
 
-Rounding to the grids moves the utilization slightly, and placement removes about 4% of the synthesized buffer area, so the placed cluster sits at 52.5%. Our floorplan check accepts 51% to 57%. The cluster is 1.48 times the planned area, because it has 2.3 times the planned cells (see the trial synthesis record).
+Rounding to the grids moves the utilization slightly, and placement removes about 4% of the synthesized buffer area, so the placed cluster sits at 52.5%. The floorplan check accepts 51% to 57% on the placed cluster, ahead of the clock tree and hold repair. The utilization script holds the final layout to 53.5% to 54.5%, with standard cells, taps and macros over the core area and fill and decap cells left out. The cluster is 1.48 times the planned area, because it has 2.3 times the planned cells (see the trial synthesis record).
 
 Die and channels
 ~~~~~~~~~~~~~~~~

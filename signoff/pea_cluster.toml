@@ -79,3 +79,9 @@ input_pct = [0.0, 60.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 15.0
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the cluster's writable registers are 16 bits wide; the upper half of the 32-bit register bus is not used"

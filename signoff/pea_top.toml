@@ -36,3 +36,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the bridge starts an access in its setup phase, on psel alone, and the registers are word-aligned, so the byte address bits are not decoded"

@@ -4,9 +4,8 @@ source [file dirname [info script]]/common.tcl
 backend_read 1
 
 file mkdir drt
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-set arguments [list -output_drc drt/drc.rpt -output_maze drt/maze.log -bottom_routing_layer $bottom \
-  -top_routing_layer $top -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+set arguments [list -output_drc drt/drc.rpt -output_maze drt/maze.log -droute_end_iter 64 \
+  -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$arguments
 
 # Each round of diodes needs the router again.

@@ -8,7 +8,7 @@ file mkdir grt
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
 pin_access
 utl::teeStringBegin
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file grt/congestion.rpt
+global_route -verbose -congestion_iterations 50 -allow_congestion -congestion_report_file grt/congestion.rpt
 
 # REPAIR
 # Each repair moves cells; the nets that it touches are routed again.
@@ -16,16 +16,17 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file grt/congestion_repair_design.rpt
+global_route -end_incremental -verbose -allow_congestion -congestion_report_file grt/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file grt/congestion_repair_timing.rpt
+global_route -end_incremental -verbose -allow_congestion -congestion_report_file grt/congestion_repair_timing.rpt
 
 set ::grt_log [utl::teeStringEnd]
+puts $::grt_log
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 10

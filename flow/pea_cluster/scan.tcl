@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M5 -clock M4-M5
 
+source [file dirname [info script]]/../scan_common.tcl
 set block [ord::get_db_block]
 
 # CHAIN MEMBERS
@@ -67,8 +68,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # STITCHING
-# The scan outputs are tied low in the RTL. Each moves onto its chain's last output,
-# and tie cells left without a load are removed.
+# The scan outputs are tied low in the RTL. Each moves onto its chain's last output.
 set report [open logs/scan_chains.rpt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -85,12 +85,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tied [$port getNet]
   $port disconnect
   $port connect $net
-  set drivers [$tied getITerms]
-  if {[llength [$tied getBTerms]] == 0 && [llength $drivers] == 1
-      && [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [[lindex $drivers 0] getInst]
-    odb::dbNet_destroy $tied
-  }
+  remove_dead_cone $tied
   puts $report "chain $chain: [llength [lindex $orders $chain]] flops, scan_in\[$chain\] to scan_out\[$chain\]"
 }
 close $report

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+source [file dirname [info script]]/../scan_common.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -159,10 +160,7 @@ foreach chain {4 5} {
   set tied [$port getNet]
   $port disconnect
   $port connect $net
-  if {[llength [$tied getBTerms]] == 0 && [$tied getITermCount] == 1} {
-    odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
-    odb::dbNet_destroy $tied
-  }
+  remove_dead_cone $tied
   puts $report "chain $chain: [llength $order] flops, scan_in\[$chain\] to scan_out\[$chain\]"
   puts $report "chain $chain: last flop [[lindex $order end] getName]"
 }
@@ -209,10 +207,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     $port connect $source
     incr wired
     puts $report "chain $chain: joined scan_out\[$chain\] to cluster 7"
-    if {[llength [$tied getBTerms]] == 0 && [$tied getITermCount] == 1} {
-      odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
-      odb::dbNet_destroy $tied
-    }
+    remove_dead_cone $tied
   }
   puts $report "chain $chain: scan_in\[$chain\] through clusters 0 to 7 to scan_out\[$chain\]"
 }
