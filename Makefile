@@ -41,14 +41,16 @@ early-top: $(TOP_BUILD)/synth.v
 	signoff run $(TOP_TOML) --early $< -j $(SIGNOFF_CORES) --out build/signoff/pea_top.early
 
 # SIGN-OFF
-# Each level is rebuilt to GDS, then judged whole.
+# Each level is rebuilt to GDS, then judged whole. RECORD=--record writes the
+# figures to runs/signoff.csv.
+RECORD ?=
 signoff: signoff-cluster signoff-top own-scripts
 
 signoff-cluster: $(CLUSTER_BUILD)/final.gds
-	signoff run $(CLUSTER_TOML) -j $(SIGNOFF_CORES)
+	signoff run $(CLUSTER_TOML) -j $(SIGNOFF_CORES) $(RECORD)
 
-signoff-top: signoff-cluster $(TOP_BUILD)/final.gds
-	signoff run $(TOP_TOML) -j $(SIGNOFF_CORES)
+signoff-top: $(TOP_BUILD)/final.gds
+	signoff run $(TOP_TOML) -j $(SIGNOFF_CORES) $(RECORD)
 
 # OWN SCRIPTS
 # Each writes its log to build/own and exits non-zero on a miss or when it cannot run.
@@ -73,6 +75,15 @@ slvt-share: $(CLUSTER_BUILD)/final.odb $(TOP_BUILD)/final.odb
 util-channels: $(CLUSTER_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	$(call own_script,util_channels,scripts/util_channels/run $^)
 
+# Every chain at both levels; the top's clusters are models of their traced chains
+scan-shift: $(FINAL_NETLISTS)
+	$(call own_script,scan_shift_cluster,scripts/scan_shift/run cluster $(CLUSTER_BUILD)/final.v)
+	$(call own_script,scan_shift_top,scripts/scan_shift/run top $^)
+
+# The top with its eight clusters at gate level, from an unknown state through both resets
+reset-sim: $(FINAL_NETLISTS)
+	$(call own_script,reset_sim,scripts/reset_sim/run $^)
+
 # Both levels flat with their extracted parasitics, two sessions at a time
 flat-timing: $(FINAL_NETLISTS) $(TOP_BUILD)/final.spef $(CLUSTER_BUILD)/final.spef
 	$(call own_script,flat_timing,FLAT_JOBS=2 scripts/flat_timing/run $(OWN)/flat_timing)
@@ -93,6 +104,8 @@ own-script-tests:
 	$(call expect_fail,util_channels,scripts/util_channels/run tests/cases/util_bad/util_bad.def \
 	  tests/cases/util_bad/util_bad.def)
 	tests/cases/flat_timing_bad/check $(CURDIR)/$(OWN)/flat_timing_selftest
+	scripts/scan_shift/selftest
+	scripts/reset_sim/selftest
 
 clean:
 	rm -rf build/*
