@@ -64,6 +64,7 @@ module pea_result_slice (
   assign res_tvalid = head_valid & rst_sync_n;
   assign res_tdata  = head[63:0];
   assign res_tid    = head[67:64];
-  assign res_tlast  = head[68];
+  // Low without a beat, so it is known from reset on although the entries have no reset
+  assign res_tlast  = head[68] & head_valid;
 
 endmodule
