@@ -37,8 +37,12 @@ function-cluster:
 early-cluster: $(CLUSTER_BUILD)/placed.odb
 	signoff run $(CLUSTER_TOML) --early $< -j $(SIGNOFF_CORES) --out build/signoff/pea_cluster.early
 
-early-top: $(TOP_BUILD)/synth.v
-	signoff run $(TOP_TOML) --early $< -j $(SIGNOFF_CORES) --out build/signoff/pea_top.early
+# The top's early run takes views cut from the placed cluster, so that it does not
+# wait for the cluster's routing.
+early-top:
+	$(MAKE) --no-print-directory VIEWS_STAGE=placed $(CURDIR)/build/pea_top_early/synth.v
+	signoff run $(TOP_TOML) --early build/pea_top_early/synth.v -D views=build/pea_cluster/views_placed \
+	  -j $(SIGNOFF_CORES) --out build/signoff/pea_top.early
 
 # SIGN-OFF
 # Each level is rebuilt to GDS, then judged whole. RECORD=--record writes the

@@ -2,6 +2,10 @@ include = "signoff/pea_top.limits.toml"
 design = "designs/pea_top.json"
 patience = 8
 
+# The cluster's hand-off views; early runs may name the ones cut from the placed cluster.
+[vars]
+views = "build/pea_cluster/views"
+
 [files]
 synth = "build/pea_top/synth.v"
 odb = "build/pea_top/final.odb"
@@ -26,9 +30,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "pea_cluster"
-lef = "build/pea_cluster/views/pea_cluster.lef"
+lef = "$views/pea_cluster.lef"
 gds = "build/pea_cluster/final.gds"
-lib = { slow = "build/pea_cluster/views/pea_cluster_SS.lib", typical = "build/pea_cluster/views/pea_cluster_TT.lib", fast = "build/pea_cluster/views/pea_cluster_FF.lib" }
+lib = { slow = "$views/pea_cluster_SS.lib", typical = "$views/pea_cluster_TT.lib", fast = "$views/pea_cluster_FF.lib" }
 
 # SCAN
 [[inserted]]

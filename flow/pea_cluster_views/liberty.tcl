@@ -13,9 +13,18 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 # With the tree built, the SDC propagates the clock and counts the port budgets
 # from the registers' mean arrival. The clock pin's insertion delay goes into the
 # view as its clock tree path, which the top's tree builder balances against.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+# Without parasitics the view comes from the placed cluster, with estimated
+# wires and an ideal clock, for early runs only.
+if {$::env(SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name pea_cluster_$::env(CORNER) -cell_name pea_cluster $::env(OUT_LIB)

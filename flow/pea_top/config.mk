@@ -22,7 +22,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # PARTITION AND MEMORIES
 # The cluster is a black box, given by the views of its placed layout.
-CLUSTER_VIEWS = $(PROJECT_DIR)/build/pea_cluster/views
+CLUSTER_VIEWS ?= $(PROJECT_DIR)/build/pea_cluster/views
 
 export ADDITIONAL_LEFS = $(CLUSTER_VIEWS)/pea_cluster.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
