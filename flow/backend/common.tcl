@@ -90,3 +90,13 @@ proc hold_endpoints {path} {
   }
   close $out
 }
+
+# Legalization after repair. A level with fences names the script that gives new
+# cells their fence (NEW_CELLS_TCL).
+proc backend_legalize {} {
+  if {[info exists ::env(NEW_CELLS_TCL)]} {
+    source $::env(NEW_CELLS_TCL)
+    place_new_cells
+  }
+  detailed_placement
+}

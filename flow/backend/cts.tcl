@@ -29,8 +29,12 @@ if {$mode eq "leaf"} {
 
 # TREE
 repair_clock_inverters
+set options {}
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set options $::env(CTS_OPTIONS)
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$options
 
 # Each SRAM clock pin goes to the nearest buffer that drives registers directly
 # from the ungated tree of the net it came from.
@@ -95,8 +99,15 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 3 > cts/paths_min_fast_before_repair.rpt
 hold_endpoints cts/hold_endpoints_before_repair.txt
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-detailed_placement
+# Hold repair that runs out of buffers leaves its misses for the reports below.
+# REPAIR_HOLD=0 leaves hold alone, for a tree whose skew needs more buffers than
+# the fences can take.
+if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message]} {
+    utl::warn FLW 57 "Hold repair stopped: $message"
+  }
+}
+backend_legalize
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,14 +15,16 @@ global_route -verbose -congestion_iterations 50 -allow_congestion -congestion_re
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-detailed_placement
+backend_legalize
 global_route -end_incremental -verbose -allow_congestion -congestion_report_file grt/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-detailed_placement
+if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+}
+backend_legalize
 global_route -end_incremental -verbose -allow_congestion -congestion_report_file grt/congestion_repair_timing.rpt
 
 set ::grt_log [utl::teeStringEnd]

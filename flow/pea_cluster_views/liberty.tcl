@@ -13,15 +13,16 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 # With the tree built, the SDC propagates the clock and counts the port budgets
 # from the registers' mean arrival. The clock pin's insertion delay goes into the
 # view as its clock tree path, which the top's tree builder balances against.
-# Without parasitics the view comes from the placed cluster, with estimated
-# wires and an ideal clock, for early runs only.
-if {$::env(SPEF) ne ""} {
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+# Without parasitics the wires are estimated, for views that let the top start
+# early, and the clock is ideal unless the tree is built.
+set ::clock_tree_built $::env(CLOCK_TREE)
+read_sdc $::env(SDC)
+if {$::env(CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
+}
+if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
-  read_sdc $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

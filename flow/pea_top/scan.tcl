@@ -10,6 +10,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 source [file dirname [info script]]/../scan_common.tcl
+source [file dirname [info script]]/new_cells.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -282,52 +283,7 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 
 # NEW CELLS
-# Buffers and tie cells made since placement belong to no fence, and repeaters of
-# long nets may lie over a cluster, where there are no rows. Each of those is moved
-# 1 um past the nearest edge of its cluster that faces a channel or the west
-# column. A new cell that lies in a fence then joins it, or legalization would push
-# it out.
-set clearance [$block getDbUnitsPerMicron]
-set moved 0
-set claimed 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
-    continue
-  }
-  lassign [centre $inst] x y
-  dict for {index cluster} $clusters {
-    set box [$cluster getBBox]
-    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
-      continue
-    }
-    set channel_y [expr {[$cluster getOrient] eq "R0" ? [$box yMin] - $clearance : [$box yMax] + $clearance}]
-    set exits [list \
-      [list [expr {$x - [$box xMin] + $clearance}] [expr {[$box xMin] - $clearance}] $y] \
-      [list [expr {[$box xMax] - $x + $clearance}] [expr {[$box xMax] + $clearance}] $y] \
-      [list [expr {abs($y - $channel_y)}] $x $channel_y]]
-    lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    incr moved
-    break
-  }
-  foreach group [$block getGroups] {
-    foreach box [[$group getRegion] getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr claimed
-        break
-      }
-    }
-    if {[$inst getGroup] ne "NULL"} {
-      break
-    }
-  }
-}
-utl::report "New cells moved off the clusters: $moved, added to fences: $claimed"
+place_new_cells
 
 # LEGALIZATION
 detailed_placement
