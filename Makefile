@@ -38,8 +38,9 @@ early-cluster: $(CLUSTER_BUILD)/placed.odb
 	signoff run $(CLUSTER_TOML) --early $< -j $(SIGNOFF_CORES) --out build/signoff/pea_cluster.early
 
 # The top's early run takes views cut from the placed cluster, so that it does not
-# wait for the cluster's routing.
-early-top:
+# wait for the cluster's routing. The placed cluster is made here first, so that the
+# inner make finds it and does not build it a second time beside this one.
+early-top: $(CLUSTER_BUILD)/placed.odb
 	$(MAKE) --no-print-directory VIEWS_STAGE=placed $(CURDIR)/build/pea_top_early/synth.v
 	signoff run $(TOP_TOML) --early build/pea_top_early/synth.v -D views=build/pea_cluster/views_placed \
 	  -j $(SIGNOFF_CORES) --out build/signoff/pea_top.early

@@ -2,33 +2,33 @@
 
 Mendong-PEA is the eight-cluster SIMD vision array of a mobile recognition processor, in ASAP7 at 800 MHz. The top level `pea_top` holds eight copies of one hardened partition, `pea_cluster`, in two rows of four, with its own logic in a column along the west edge. Each cluster has eight 16-bit four-slot VLIW PEs, a sequencer with a 256x64 instruction SRAM, two 256x128 tile banks in ping-pong, a prefetch engine and a reduction unit. The top holds the tile distributor, two broadcast stations, the result collector with cross-cluster reduction, an APB3 register block and the fabric's 288-bit read-data pipe.
 
-![Placed pea_cluster](runs/pea_cluster_placed.png)
+![Routed pea_cluster](runs/pea_cluster_routed.png)
 
-The placed `pea_cluster` at commit 7a767c3: tile bank 0 on the west edge, bank 1 on the east edge, the instruction SRAM at the top centre, M5 straps.
+The routed `pea_cluster` at commit f016d95: tile bank 0 on the west edge, bank 1 on the east edge, the instruction SRAM at the top centre, the ports along the bottom edge.
 
-**Status: not signed off.** Both levels have been taken through global placement and placed timing only, and the figures below come from commits up to a10df1f. Clock trees, routing, GDS, the hand-off views, flat timing, the bus plan's slacks and the whole `signoff` run are open, and every check that needs them is listed in `signoff/pending`. The project's own scripts for the scan shift simulation, the four-state reset simulation, the latency count, SLVT share and flat timing are not written yet, and are listed there too. The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
+**Status: not signed off.** The cluster has been taken through its clock tree, routing, fill, extraction and GDS, and `signoff` has run whole on it (runs/r06, runs/r08). The top has been through its clock tree only: its stock tree spreads the top's registers over 440 ps, hold is not repaired, and global routing did not remove its overflow (runs/r07). The top therefore has no routed database, GDS or whole `signoff` run, and flat timing, which needs the top's parasitics, has not run. Every open check is listed in `signoff/pending` with its figure. The project's own scripts exist and each fails on its bad input (`make own-script-tests`, in CI). RTL freeze is not declared yet. The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
 
 ## Targets and results
 
-Figures come from the run named, on the commit given. SRAM timing rests on typical-only Liberty, so every SRAM path is an estimate.
+Figures come from the run named, on the commit given. SRAM timing rests on typical-only Liberty, so every SRAM path is an estimate, and every top figure rests on cluster views.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps | WNS +0.063 ns, TNS 0, placed, ideal clocks | runs/r02, 7a767c3 |
-| Core clock and APB, top | 1.25 ns and 5.0 ns at SS | WNS -0.019 ns, TNS -0.019 ns, placed, ideal clocks, on cluster views from the placed cluster (estimate) | runs/r05, a10df1f |
-| Hold at FF | 10 ps | not run (no clock tree) | |
+| Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps | WNS +0.015 ns, TNS 0, routed and extracted, propagated clock (flow's report); sign-off `slack` passes | runs/r06, runs/r08, f016d95 |
+| Core clock and APB, top | 1.25 ns and 5.0 ns at SS | WNS +0.014 ns after the clock tree, estimated wires, on views cut after the cluster's global routing (estimate); not routed | runs/r07, d476dd0 |
+| Hold at FF | 10 ps | cluster +0.016 ns routed and extracted (5,932 hold buffers); top -0.326 ns, not repaired | runs/r06, runs/r07 |
 | Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` (PARTIAL, no failure) at both levels; all top interfaces met when placed but one station path (-0.019 ns) | runs/r05, a10df1f |
-| SLVT share | at most 35% | 0% (LVT and RVT only) | runs/r02 |
-| Cluster utilization | 54% | 52.5% placed | runs/r02 |
-| Cells per cluster | 28,000 planned | 64,678 synthesized, 61,529 placed, at RF_DEPTH 4 (open: 2.3 times the plan) | runs/r01, runs/r02, 7a767c3 |
+| SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on the routed cluster and the top after its tree | runs/r08 |
+| Cluster utilization | 54% | 55.35% routed (open), 52.5% placed | runs/r06 |
+| Cells per cluster | 28,000 planned | 64,678 synthesized, 61,529 placed, 68,326 routed, at RF_DEPTH 4 (open: 2.3 times the plan) | runs/r01, runs/r02, runs/r06 |
 | Cells at the top | 12,000 planned | 22,522 placed, buffers and fabric repeaters included | runs/r05, a10df1f |
 | Broadcast refill | 256 cycles | `refill_cycles` 256 | bench `workload`, 6cf71d4 |
 | Issue rate | 1,000 per 1,000 cycles | `issue_permille` 1000 | bench `workload`, 6cf71d4 |
-| Tile write latency | at most 4, equal in all clusters | 3 cycles, same edge in all clusters (RTL) | bench |
+| Tile write latency | at most 4, equal in all clusters | 3 cycles in all eight clusters, counted by the latency script on the routed cluster's netlist under the top's netlist after its tree (55 paths, every fixed latency of the specification) | runs/r08 |
 | Fabric latency | at most 3 cycles | 2 cycles, every beat checked at the ports | bench, every run |
-| Bench coverage | 90% lines and branches | 98.8% lines, 98.1% branches (top) | runs/r04, a3c60c4 |
-| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) at the top, and passing at the cluster in the CI dry run | runs/r04, a3c60c4; runs table, 1d87357 |
-| Static IR drop | 1.0% cluster, 2.0% top | not run | |
+| Bench coverage | 90% lines and branches | 98.8% lines, 98.1% branches (top); `coverage` passes at both levels and runs in CI | f7abd1b |
+| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) at the top, passing at the cluster | f7abd1b |
+| Static IR drop | 1.0% cluster, 2.0% top | see runs/r08 (cluster); top not run | runs/r08 |
 | Channels | at most 12 um | 12 um in the top floorplan (die 716.2 x 289.4 um) | runs/r05, a10df1f |
 
 ## Layout of the repository
@@ -40,8 +40,8 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 | `model/` | The ISA-level reference model |
 | `tests/` | The model's tests (`model_tb.sv`), the cluster smoke test, and test inputs in `tests/cases/` |
 | `constraints/` | SDC of both levels, `func` and `shift` chosen by `SIGNOFF_MODE` |
-| `flow/` | ORFS synthesis settings and the own Tcl stages of both levels |
-| `scripts/` | The floorplan rules check |
+| `flow/` | ORFS synthesis settings, the own Tcl stages of both levels up to placement, and the shared back end (`flow/backend`: clock tree, routing, fill, extraction, GDS) |
+| `scripts/` | The floorplan rules check and the own sign-off scripts: scan shift, four-state reset, latency count, SLVT share, utilization and channels, flat timing |
 | `designs/`, `signoff/` | design descriptions and `signoff` configurations, locked limits, pending items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | The runs table, run records and layout pictures |
@@ -54,9 +54,12 @@ The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLO
 
 | Command | Does |
 |---|---|
-| `make -j 3 check` | The test command: model tests, `signoff --only lock,design,bench,mutants` at both levels, the cluster flow through placed timing with the floorplan rules, and `signoff --early` at both levels |
+| `make -j 3 check` | The test command: model tests, the own scripts' self-tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, the cluster flow through placed timing with the floorplan rules, and `signoff --early` at both levels (the top's on views cut from the placed cluster) |
 | `make cluster` | Cluster synthesis, floorplan, power grid, placement, scan, placed timing, rules, picture |
-| `make top` | Cluster views, top synthesis, floorplan, power grid, placement, scan, placed timing, picture |
-| `make signoff` | Whole `signoff` runs of both levels (fails until routing exists) |
+| `make cluster-gds` | The cluster from placement through clock tree, global and detailed routing, fill, extraction (`final.spef`), netlist (`final.v`) and GDS |
+| `make top-views` | The cluster's LEF abstract and its Liberty at SS, TT and FF, each corner in a session of its own, from the routed cluster and its SPEF |
+| `make top-gds` | Top synthesis on those views, floorplan, power grid, placement, scan, then the same back end as the cluster |
+| `make signoff` | Whole `signoff` runs of both levels and every own script (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make own-scripts` | Latency count, SLVT share, utilization and channels, scan shift, four-state reset simulation and flat timing on the final databases and netlists |
 
 `build/` holds everything that is built. Each stage reruns when the content of its inputs changes.
