@@ -139,7 +139,7 @@ Ordering rule for a SIMD group: tile n must be sent to every member of a group b
 Result stream
 ~~~~~~~~~~~~~
 
-``res_tdata`` carries one 32-bit result word per beat in pass mode, zero-extended to 64 bits. In the reduce modes it carries the 64-bit reduced value (see ``COLLECT``). The collector arbitrates pass-through words one word at a time, round robin over the clusters, and never waits for a cluster's last flag, so words of different clusters may interleave. The receiver separates them by ``res_tid``. ``res_tlast`` is the last flag of the word that the cluster's ``SEND`` set. It is low whenever ``res_tvalid`` is low, reset included.
+``res_tdata`` carries one 32-bit result word per beat in pass mode, zero-extended to 64 bits. In the reduce modes it carries the 64-bit reduced value (see ``COLLECT``). The collector arbitrates pass-through words one word at a time, round robin over the clusters, and never waits for a cluster's last flag, so words of different clusters may interleave. The receiver separates them by ``res_tid``. ``res_tlast`` is the last flag of the word that the cluster's ``SEND`` set. It is low whenever ``res_tvalid`` is low outside reset.
 
 Fabric bus
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, hold is at the corner named, and SRAM paths rest on typical-only Liberty (estimates). Placed timing uses ideal clocks. Overflow is from global routing, where it was run. Records of the runs that decided something are beside this table.
+One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, hold is at the corner named, and SRAM paths rest on typical-only Liberty (estimates). Placed timing uses ideal clocks; later stages use the propagated clock. Overflow is from global routing, where it was run. Records of the runs that decided something are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,58 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 37 min wall time
      - 
+   * - Cluster clock tree, routing, fill, GDS
+     - f016d95
+     - cluster
+     - GDS
+     - +0.015
+     - 0
+     - +0.016 (FF, extracted)
+     - 0
+     - 0 router markers
+     - 55.35%, 68,326 cells
+     - ``r06_cluster_backend.rst``
+   * - Top clock tree on views after the cluster's global routing, first run
+     - 680b0b5
+     - top
+     - clock tree (failed in hold repair, RSZ-0060, then DPL-0036)
+     - 
+     - 
+     - -0.281 (FF) after 6,795 hold buffers
+     - not run
+     - not run
+     - 
+     - ``r07_top_backend.rst``
+   * - Top clock tree, hold not repaired, global routing stopped
+     - d476dd0
+     - top
+     - global routing (stopped with overflow)
+     - +0.014
+     - 0
+     - -0.326 (FF, estimated wires)
+     - 95,392 after two extra passes (M6 70,612)
+     - not run
+     - 23,052 cells
+     - ``r07_top_backend.rst``
+   * - Cluster sign-off, whole run
+     - 69225d4 (layout of f016d95)
+     - cluster
+     - sign-off: FAIL, open gatesim and electrical, other failures only stale pending rows
+     - +0.020
+     - 0
+     - +0.013 (FF)
+     - 0
+     - 0 judged
+     - 68,326 cells, 24.4 mW, IR 0.19%
+     - ``r08_cluster_signoff.rst``
+   * - Cluster gate-level simulation after the bench fix
+     - this commit (layout of f016d95)
+     - cluster
+     - sign-off, gatesim only: 24 of 24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r08_cluster_signoff.rst``

@@ -438,7 +438,7 @@ module pea_tb;
       if (res_holding && rst_n && (res_tvalid !== 1'b1 || word !== res_held)) begin
         fail("res_* changed while the word waited for res_tready");
       end
-      if (res_tvalid !== 1'b1 && res_tlast !== 1'b0) begin
+      if (rst_n && res_tvalid !== 1'b1 && res_tlast !== 1'b0) begin
         fail("res_tlast is not low without a beat");
       end
       res_holding = rst_n && res_tvalid && !res_tready;

@@ -6,7 +6,7 @@ Mendong-PEA is the eight-cluster SIMD vision array of a mobile recognition proce
 
 The routed `pea_cluster` at commit f016d95: tile bank 0 on the west edge, bank 1 on the east edge, the instruction SRAM at the top centre, the ports along the bottom edge.
 
-**Status: not signed off.** The cluster has been taken through its clock tree, routing, fill, extraction and GDS, and `signoff` has run whole on it (runs/r06, runs/r08). The top has been through its clock tree only: its stock tree spreads the top's registers over 440 ps, hold is not repaired, and global routing did not remove its overflow (runs/r07). The top therefore has no routed database, GDS or whole `signoff` run, and flat timing, which needs the top's parasitics, has not run. Every open check is listed in `signoff/pending` with its figure. The project's own scripts exist and each fails on its bad input (`make own-script-tests`, in CI). RTL freeze is not declared yet. The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
+**Status: not signed off.** The cluster has been taken through its clock tree, routing, fill, extraction and GDS, and `signoff` has run whole on it (runs/r06, runs/r08). Every check of that run passed but two: `electrical`, where two pins of one net are 2.7 ps over the slew limit, and `gatesim`, which failed on a bench check that the result-slice change brought in. With the check fixed, `gatesim` passed 24 of 24 on its own, so `electrical` is the cluster's one open check. The top has been through its clock tree only: its stock tree spreads the top's registers over 440 ps, hold is not repaired, and global routing did not remove its overflow (runs/r07). The top therefore has no routed database, GDS or whole `signoff` run, and flat timing, which needs the top's parasitics, has not run. The other own scripts pass on the routed cluster and on the top after its clock tree, except utilization (55.35% against 54%). Every open item is listed in `signoff/pending` with its figure. RTL freeze is not declared yet. The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
 
 ## Targets and results
 
@@ -14,9 +14,9 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps | WNS +0.015 ns, TNS 0, routed and extracted, propagated clock (flow's report); sign-off `slack` passes | runs/r06, runs/r08, f016d95 |
+| Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps | setup slack +0.020 ns at SS, routed and extracted (`signoff` slack passes) | runs/r08, f016d95 |
 | Core clock and APB, top | 1.25 ns and 5.0 ns at SS | WNS +0.014 ns after the clock tree, estimated wires, on views cut after the cluster's global routing (estimate); not routed | runs/r07, d476dd0 |
-| Hold at FF | 10 ps | cluster +0.016 ns routed and extracted (5,932 hold buffers); top -0.326 ns, not repaired | runs/r06, runs/r07 |
+| Hold at FF | 10 ps | cluster +0.013 ns (`signoff`, 5,932 hold buffers); top -0.326 ns after its tree, not repaired | runs/r08, runs/r07 |
 | Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` (PARTIAL, no failure) at both levels; all top interfaces met when placed but one station path (-0.019 ns) | runs/r05, a10df1f |
 | SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on the routed cluster and the top after its tree | runs/r08 |
 | Cluster utilization | 54% | 55.35% routed (open), 52.5% placed | runs/r06 |
@@ -26,9 +26,9 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 | Issue rate | 1,000 per 1,000 cycles | `issue_permille` 1000 | bench `workload`, 6cf71d4 |
 | Tile write latency | at most 4, equal in all clusters | 3 cycles in all eight clusters, counted by the latency script on the routed cluster's netlist under the top's netlist after its tree (55 paths, every fixed latency of the specification) | runs/r08 |
 | Fabric latency | at most 3 cycles | 2 cycles, every beat checked at the ports | bench, every run |
-| Bench coverage | 90% lines and branches | 98.8% lines, 98.1% branches (top); `coverage` passes at both levels and runs in CI | f7abd1b |
-| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) at the top, passing at the cluster | f7abd1b |
-| Static IR drop | 1.0% cluster, 2.0% top | see runs/r08 (cluster); top not run | runs/r08 |
+| Bench coverage | 90% lines and branches | top 98.8% lines, 98.1% branches; cluster 98.4% and 96.7%; `coverage` runs in CI at both levels | runs/r08, f7abd1b |
+| Mutants | 85% and 70% | 100% and 100% at the top (f7abd1b); 93.3% and 85% at the cluster | runs/r08 |
+| Static IR drop | 1.0% cluster, 2.0% top | cluster 0.19% at 24.4 mW over its M5 pins (estimate, typical-only SRAM power); top not run | runs/r08 |
 | Channels | at most 12 um | 12 um in the top floorplan (die 716.2 x 289.4 um) | runs/r05, a10df1f |
 
 ## Layout of the repository
@@ -48,7 +48,7 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 
 ## Tools
 
-The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout and the installed `signoff` command, which is the project's sign-off. Only SIGNOFF PASS is signed off.
+The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenSTA (`sta`), KLayout, Python 3 and the installed `signoff` command, which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Building
 
