@@ -28,13 +28,24 @@ if {$mode eq "leaf"} {
 }
 
 # TREE
+# CLOCK_TRUNK_TCL names a level's own trunk: clock_trunk_build lays it and returns
+# the nets that the tree builder is to build under, and clock_trunk_balance delays
+# its taps once the tree is built.
 repair_clock_inverters
 set options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
   set options $::env(CTS_OPTIONS)
 }
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  source $::env(CLOCK_TRUNK_TCL)
+  lappend options -clk_nets [clock_trunk_build]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$options
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  backend_sdc 1
+  clock_trunk_balance
+}
 
 # Each SRAM clock pin goes to the nearest buffer that drives registers directly
 # from the ungated tree of the net it came from.

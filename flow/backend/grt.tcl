@@ -6,6 +6,12 @@ backend_read 1
 
 file mkdir grt
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+# GRT_LAYER_ADJUSTMENTS: pairs of layers and adjustment that override the above
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 pin_access
 utl::teeStringBegin
 global_route -verbose -congestion_iterations 50 -allow_congestion -congestion_report_file grt/congestion.rpt

@@ -24,7 +24,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The cluster is a black box, given by the views of its placed layout.
 CLUSTER_VIEWS ?= $(PROJECT_DIR)/build/pea_cluster/views
 
-export ADDITIONAL_LEFS = $(CLUSTER_VIEWS)/pea_cluster.lef \
+# The cluster's routing copy: its M5 obstruction is laid by floorplan.tcl instead
+# (see flow/pea_cluster_views/abstract.tcl).
+export ADDITIONAL_LEFS = $(CLUSTER_VIEWS)/pea_cluster_route.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(CLUSTER_VIEWS)/pea_cluster_SS.lib \

@@ -171,13 +171,16 @@ foreach row [$block getRows] {
 utl::report "Short rows given taps: $short_rows"
 
 # ROUTING BLOCKAGES
-# Over the clusters the top routes on M6 and M7 only. The blockages on M4 and M5
-# stop 0.2 um inside the outline, short of the cluster's edge pins (0.084 deep).
+# Over the clusters the top routes on M6 and M7 only. The blockages on M1 to M3
+# cover the outline. On M4 they stop 0.2 um inside it, short of the chain pins
+# (0.084 deep). M5 has no obstruction in the routing copy of the cluster's
+# abstract that the top reads (see flow/pea_cluster_views/abstract.tcl): pdn.tcl
+# lays one in its place once the grid is built.
 set pin_clearance [dbu 0.2]
 dict for {index inst} $clusters {
   set box [$inst getBBox]
-  foreach layer {M1 M2 M3 M4 M5} {
-    set inset [expr {$layer in {M4 M5} ? $pin_clearance : 0}]
+  foreach layer {M1 M2 M3 M4} {
+    set inset [expr {$layer eq "M4" ? $pin_clearance : 0}]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
       [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
       [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]

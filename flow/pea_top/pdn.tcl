@@ -31,6 +31,7 @@ foreach inst $clusters {
   }
 }
 set keepouts {}
+set pin_fields {}
 foreach inst $clusters {
   set west {}
   set east {}
@@ -47,6 +48,10 @@ foreach inst $clusters {
       set east [expr {$east eq {} ? [$pin xMax] : max($east, [$pin xMax])}]
     }
   }
+  if {$west eq {}} {
+    utl::error FLW 8 "[$inst getName] has no M5 signal pin"
+  }
+  lappend pin_fields [list $west $east]
   lappend keepouts [odb::dbObstruction_create $block $m5 \
     [expr {$west - $margin}] $channel_bottom [expr {$east + $margin}] $channel_top]
 }
@@ -89,6 +94,31 @@ pdngen
 
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
+}
+
+# CLUSTER M5 OBSTRUCTIONS
+# The routing copy of the cluster's abstract has no M5 obstruction (see
+# flow/pea_cluster_views/abstract.tcl). These stand in for it, laid after the grid
+# so that its vias onto the clusters' M5 straps are not refused: the whole outline
+# but a strip 0.2 um deep along the channel edge, in front of the pin field and
+# 1 um beyond it on both sides.
+set strip_depth [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set pin_margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+foreach inst $clusters field $pin_fields {
+  lassign $field west east
+  set west [expr {$west - $pin_margin}]
+  set east [expr {$east + $pin_margin}]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set strip [list [$box yMin] [expr {[$box yMin] + $strip_depth}]]
+    set rest [list [expr {[$box yMin] + $strip_depth}] [$box yMax]]
+  } else {
+    set strip [list [expr {[$box yMax] - $strip_depth}] [$box yMax]]
+    set rest [list [$box yMin] [expr {[$box yMax] - $strip_depth}]]
+  }
+  odb::dbObstruction_create $block $m5 [$box xMin] [lindex $rest 0] [$box xMax] [lindex $rest 1]
+  odb::dbObstruction_create $block $m5 [$box xMin] [lindex $strip 0] $west [lindex $strip 1]
+  odb::dbObstruction_create $block $m5 $east [lindex $strip 0] [$box xMax] [lindex $strip 1]
 }
 
 # The platform gives M8 and M9 no resistance, which stops the grid check.
