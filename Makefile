@@ -111,6 +111,8 @@ own-script-tests:
 	tests/cases/flat_timing_bad/check $(CURDIR)/$(OWN)/flat_timing_selftest
 	scripts/scan_shift/selftest
 	scripts/reset_sim/selftest
+	$(call expect_fail,bump_sources,python3 scripts/bump_sources.py --check tests/cases/bump_sources_bad/pea_top.toml)
+	python3 scripts/bump_sources.py --check signoff/pea_top.toml
 
 clean:
 	rm -rf build/*
