@@ -160,3 +160,69 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r08_cluster_signoff.rst``
+   * - Top clock trunk and repair
+     - ef95d58
+     - top
+     - clock tree
+     - -0.020
+     - -0.027
+     - +0.018 (FF) after 4,364 hold buffers
+     - 
+     - 
+     - 27,466 cells, trunk spread 17.0 ps at SS
+     - ``r09_top_trunk_routing.rst``
+   * - Top global routing with the routing copy of the cluster's abstract
+     - ef95d58
+     - top
+     - global routing and repair
+     - +0.002
+     - 0
+     - +0.020 (FF)
+     - 0 (M6 resources 4.68 million, were 1.94)
+     - 
+     - 27,522 cells
+     - ``r09_top_trunk_routing.rst``
+   * - Top detailed routing, fill, extraction, GDS
+     - 70e1918
+     - top
+     - GDS
+     - -0.078
+     - -0.687
+     - -0.006 (FF)
+     - 0
+     - 0 (router, 2 h 49 min)
+     - 27,522 cells
+     - ``r09_top_trunk_routing.rst``
+   * - Flat timing after global routing (top wires estimated)
+     - 70e1918
+     - both
+     - flat timing
+     - -0.045
+     - -0.093
+     - -0.003 (FF)
+     - 
+     - 
+     - 574,154 leaf instances
+     - ``r10_flat_timing_grt.rst``
+   * - Flat timing on the routed top
+     - 70e1918
+     - both
+     - flat timing
+     - -0.081
+     - 
+     - -0.024 (FF)
+     - 
+     - 
+     - 574,154 leaf instances
+     - ``r10_flat_timing_grt.rst``
+   * - Top sign-off, first whole run
+     - this commit (layout of 70e1918)
+     - top
+     - sign-off: open slack, electrical, clocks, ir
+     - -0.078
+     - -0.687
+     - -0.006 (FF)
+     - 0
+     - not ended (418 windows)
+     - IR 2.98%
+     - ``r11_top_signoff.rst``
