@@ -70,7 +70,7 @@ The last column names the testbench run (``+test=`` name) or the run record in `
      - With a default top clock tree the station registers are clocked with the cluster clock pins, one cluster insertion delay (about 100 ps at FF) ahead of the cluster's registers. Station-to-cluster hold misses by about 45 ps on 1,136 endpoints and needs 2,300 to 3,400 hold buffers
      - moderate
      - The top tree is balanced to the clusters' internal registers, with the insertion delay taken from the cluster's timing view. The cluster's port budgets use the same latency
-     - Top CTS run and flat timing at FF with the hold buffer count. The first top tree (runs/r07) balanced the registers to the cluster pins plus the view's insertion delay, but spread them over 440 ps, and hold repair ran out of buffers at 6,795. Flat timing not run yet
+     - Top CTS run and flat timing at FF with the hold buffer count. The first top tree (runs/r07) balanced the registers to the cluster pins plus the view's insertion delay, but spread them over 440 ps, and hold repair ran out of buffers at 6,795. The top's own trunk (runs/r09) balances every fence and every cluster's registers within 17 ps at SS on estimated wires, and hold repair finished with 4,364 buffers. In flat timing on the routed top (runs/r10) every station-to-cluster stage keeps at least 16 ps of hold at FF; the worst hold miss, -24.3 ps, is a scan output port of the west column
    * - R12
      - At ``RF_DEPTH`` 12, register specifiers 12 to 15 had no register behind them
      - moderate

@@ -10,7 +10,7 @@ The routed `pea_cluster` at commit f016d95: tile bank 0 on the west edge, bank 1
 
 The routed `pea_top` at commit 70e1918, on the routed cluster's views: the west column, the stations in the horizontal channel, the fabric's M6 bus over the top row and its middle stage in the middle vertical channel, the result slice at the east end.
 
-**Status: not signed off.** Both levels have been routed to GDS. The cluster's whole `signoff` run passed every check but `electrical`, where two pins of one net are 2.7 ps over the slew limit (runs/r06, runs/r08). The top now has its own clock trunk along the horizontal channel, balanced to the clusters' registers, and global routing without overflow once the router was given the clusters' M6 capacity; it routed with no violation and was streamed to GDS (runs/r09). Its first whole `signoff` run fails `slack` (setup -0.078 ns, hold -0.006 ns), `electrical` (209 slew pins, the worst on the long reset net to the east), `clocks` (port registers up to 80 ps from the mean, the trunk having been balanced on estimated wires), `ir` (2.98% against 2.0% from the bumps) and `lvs` (two shorts through the clusters' own shapes, which the router could not see); every other check that it reached passed, and `drc` had not ended when the runs were stopped (runs/r11). Flat timing across both levels with extracted parasitics fails by 80.5 ps of setup on the `tile_tvalid` input and 24.3 ps of hold on `scan_out[4]` (runs/r10). The own scripts pass on the routed top, except utilization (55.35% against 54%). Every open item is listed in `signoff/pending` with its figure; the next step is a scripted ECO on the routed top. RTL freeze is declared (below). The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
+**Status: not signed off.** Both levels have been routed to GDS. The cluster's whole `signoff` run passed every check but `electrical`, where two pins of one net are 2.7 ps over the slew limit (runs/r06, runs/r08). The top now has its own clock trunk along the horizontal channel, balanced to the clusters' registers, and global routing without overflow once the router was given the clusters' M6 capacity; it routed with no violation and was streamed to GDS (runs/r09). Its first whole `signoff` run fails `slack` (setup -0.078 ns, hold -0.006 ns), `electrical` (209 slew pins, the worst on the long reset net to the east), `clocks` (port registers up to 80 ps from the mean, the trunk having been balanced on estimated wires), `ir` (2.98% against 2.0% from the bumps) and `lvs` (two shorts through the clusters' own shapes, which the router could not see); every other check that it reached passed, and `drc` had not ended when the runs were stopped (runs/r11). Flat timing across both levels with extracted parasitics fails by 80.5 ps of setup on the `tile_tvalid` input and 24.3 ps of hold on `scan_out[4]` (runs/r10). Of the own scripts, the latency count, SLVT share, channel widths, the scan shift simulation through all six chains and the four-state reset simulation pass on the routed top; utilization fails (55.35% against 54%) (runs/r11). Every open item is listed in `signoff/pending` with its figure; the next step is a scripted ECO on the routed top. RTL freeze is declared (below). The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
 
 ## Targets and results
 
@@ -22,19 +22,19 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 | Core clock and APB, top | 1.25 ns and 5.0 ns at SS | WNS -0.078 ns routed and extracted (`signoff` slack fails, 25 endpoints); +0.002 ns at global routing | runs/r11, runs/r09, 70e1918 |
 | Hold at FF | 10 ps | cluster +0.013 ns (`signoff`, 5,932 hold buffers); top -0.006 ns routed (`signoff`, 19 endpoints, 4,364 hold buffers) | runs/r08, runs/r11 |
 | Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` (PARTIAL, no failure) at both levels; all top interfaces met when placed but one station path (-0.019 ns) | runs/r05, a10df1f |
-| SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on the routed cluster and the top after its tree | runs/r08 |
+| SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on both routed databases | runs/r11 |
 | Top clock balance | clusters' registers clocked with the top's (specification, clock plan) | own trunk: fences and clusters (pin plus 197.9 ps) within 17.0 ps at SS on estimated wires; routed, port registers up to 80 ps from the mean (`signoff` clocks fails) | runs/r09, runs/r11 |
 | Cluster utilization | 54% | 55.35% routed (open), 52.5% placed | runs/r06 |
 | Cells per cluster | 28,000 planned | 64,678 synthesized, 61,529 placed, 68,326 routed, at RF_DEPTH 4 (open: 2.3 times the plan) | runs/r01, runs/r02, runs/r06 |
 | Cells at the top | 12,000 planned | 22,522 placed, 27,522 routed with the clock trunk and hold buffers | runs/r05, runs/r09 |
 | Broadcast refill | 256 cycles | `refill_cycles` 256 | bench `workload`, 6cf71d4 |
 | Issue rate | 1,000 per 1,000 cycles | `issue_permille` 1000 | bench `workload`, 6cf71d4 |
-| Tile write latency | at most 4, equal in all clusters | 3 cycles in all eight clusters, counted by the latency script on the routed cluster's netlist under the top's netlist after its tree (55 paths, every fixed latency of the specification) | runs/r08 |
+| Tile write latency | at most 4, equal in all clusters | 3 cycles in all eight clusters, counted by the latency script on the routed cluster's netlist under the routed top's netlist (55 paths, every fixed latency of the specification) | runs/r11 |
 | Fabric latency | at most 3 cycles | 2 cycles, every beat checked at the ports | bench, every run |
 | Bench coverage | 90% lines and branches | top 98.8% lines, 98.1% branches; cluster 98.4% and 96.7%; `coverage` runs in CI at both levels | runs/r08, f7abd1b |
 | Mutants | 85% and 70% | 100% and 100% at the top (f7abd1b); 93.3% and 85% at the cluster | runs/r08 |
 | Static IR drop | 1.0% cluster, 2.0% top | cluster 0.19% at 24.4 mW over its M5 pins; top 2.98% VDD and 2.63% VSS from the bumps (open) (estimates, typical-only SRAM power) | runs/r08, runs/r11 |
-| Channels | at most 12 um | 12 um in the top floorplan (die 716.2 x 289.4 um) | runs/r05, a10df1f |
+| Channels | at most 12 um | widest 11.982 um on the routed top, 10 channels (die 716.2 x 289.4 um) | runs/r11 |
 
 ## RTL freeze
 
