@@ -35,7 +35,7 @@ The global router halves the capacity of the layer just above a layer that a mac
 The fix
 -------
 
-- The views stage writes, beside the hand-off abstract, a routing copy without the M5 obstruction (``pea_cluster_route.lef``). The top's flow reads that copy, and ``flow/pea_top/pdn.tcl`` obstructs M5 over each cluster in its place once the grid is built: the whole outline but a strip 0.2 um deep along the channel edge in front of the pin field. The power grid was unchanged by it (the same 780 cluster vias in the test floorplan with and without the top's obstruction). ``signoff/pea_top.toml`` names the routing copy, since it is the LEF that the layout was made with.
+- The views stage writes, beside the hand-off abstract, a routing copy without the M5 obstruction (``pea_cluster_route.lef``). The top's flow reads that copy, and ``flow/pea_top/pdn.tcl`` obstructs M5 over each cluster in its place once the grid is built: the whole outline but a strip 0.2 um deep along the channel edge in front of the pin field. In the test floorplan the grid was the same with and without the top's obstruction (780 vias onto the cluster, no M5 strap over it), so the obstruction was laid after the grid. In the top it was not the same: without the abstract's M5 obstruction, pdngen ran the top's M5 straps across the clusters (186 straps, each over 100 um long, where the top's own areas alone were to have them), and they lie over the clusters' own M5 wiring in the GDS. The sign-off trace found it (``r11_top_signoff.rst``); the obstruction is to be laid before the grid. ``signoff/pea_top.toml`` names the routing copy, since it is the LEF that the layout was made with.
 - M6 and M7 take a global-routing adjustment of 0.1 (0.25 on M2 to M5): they carry no cell pins at the top.
 
 .. code-block:: text

@@ -48,7 +48,7 @@ Diagnosis and next work
 
 - Slack and electrical: global routing ended at +0.002 ns of setup and +0.020 ns of hold with estimated wires, and the flow repairs nothing after detailed routing. The extracted wires are slower on the long hops: the station's status bits into the APB block's counters at the far end of the west column, and the core reset's net to the synchronizer beside the result slice, whose last segment reaches a 1.98 ns slew. A scripted ECO on the routed database, with signoff's parasitics read per corner, is the next stage: repair_design for the slew pins, then setup and hold repair, incremental global and detailed routing.
 - Clocks: the trunk was balanced with estimated wires before routing, and the result slice's registers, at the east end of the trunk, now arrive 80 ps after the registers' mean at SS. The same balance, run on the extracted parasitics, can take delay buffers out of the early taps in that ECO.
-- LVS: the detailed router reported no violation, so both shorts pass through shapes that the top's database does not hold: the clusters' own layout. The routing copy of the abstract leaves M5 open in a strip 0.2 um deep in front of each pin field, where the cluster's own M5 wires reach its pins, and the top's M5 straps in the channel now end at the clusters' edges without the obstruction's spacing, beside the clusters' M5 straps of the other net. The top's DEF shows the mechanism for the signal pair: ``fab_mid_data[29]`` climbs on M5 at x = 115.260 um to y = 150.736 um, 0.064 um inside cluster 0's bottom edge, and turns to M6 there through a VIA56, in the open strip two M5 tracks from cluster 0's ``cfg_wdata[6]`` pin (x = 115.164 um), which ``link_cfg_wdata[6]`` reaches as it should. The cluster's own wire from that pin lies under the via. The fix is a stand-in obstruction that leaves open only each pin's own shape, not a strip along the whole field; the VDD to VSS short is still to be placed.
+- LVS: the detailed router reported no violation, so both shorts pass through shapes that the top's database does not hold: the clusters' own layout. The routing copy of the abstract leaves M5 open in a strip 0.2 um deep in front of each pin field, where the cluster's own M5 wires reach its pins, and the top's M5 straps in the channel now end at the clusters' edges without the obstruction's spacing, beside the clusters' M5 straps of the other net. The top's DEF shows the mechanism for the signal pair: ``fab_mid_data[29]`` climbs on M5 at x = 115.260 um to y = 150.736 um, 0.064 um inside cluster 0's bottom edge, and turns to M6 there through a VIA56, in the open strip two M5 tracks from cluster 0's ``cfg_wdata[6]`` pin (x = 115.164 um), which ``link_cfg_wdata[6]`` reaches as it should. The cluster's own wire from that pin lies under the via. The fix is a stand-in obstruction that leaves open only each pin's own shape, not a strip along the whole field. The VDD to VSS short has a larger cause: the top's DEF holds 186 M5 power straps that each run more than 100 um, across the cluster rows, because pdngen drew the core grid's M5 straps over the clusters once the routing copy of the abstract had no M5 obstruction and the stand-in was laid only after the grid. They lie over the clusters' own M5 wires in the GDS, so ``drc`` is expected to find shorts there too. The stand-in obstruction is to be laid before the grid, and the top routed again.
 - IR: the worst drop is in the horizontal channel, which carries the stations and the trunk but only the top's rails and M5 straps, and lies between the M6 straps that land on the clusters. The grid in the channel needs more straps or the bumps a closer pitch there; the specification's bump plan is to be checked against this figure.
 
 The own scripts on the routed top

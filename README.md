@@ -10,7 +10,7 @@ The routed `pea_cluster` at commit f016d95: tile bank 0 on the west edge, bank 1
 
 The routed `pea_top` at commit 70e1918, on the routed cluster's views: the west column, the stations in the horizontal channel, the fabric's M6 bus over the top row and its middle stage in the middle vertical channel, the result slice at the east end.
 
-**Status: not signed off.** Both levels have been routed to GDS. The cluster's whole `signoff` run passed every check but `electrical`, where two pins of one net are 2.7 ps over the slew limit (runs/r06, runs/r08). The top now has its own clock trunk along the horizontal channel, balanced to the clusters' registers, and global routing without overflow once the router was given the clusters' M6 capacity; it routed with no violation and was streamed to GDS (runs/r09). Its first whole `signoff` run fails `slack` (setup -0.078 ns, hold -0.006 ns), `electrical` (209 slew pins, the worst on the long reset net to the east), `clocks` (port registers up to 80 ps from the mean, the trunk having been balanced on estimated wires), `ir` (2.98% against 2.0% from the bumps) and `lvs` (two shorts through the clusters' own shapes, which the router could not see); every other check that it reached passed, and `drc` had not ended when the runs were stopped (runs/r11). Flat timing across both levels with extracted parasitics fails by 80.5 ps of setup on the `tile_tvalid` input and 24.3 ps of hold on `scan_out[4]` (runs/r10). Of the own scripts, the latency count, SLVT share, channel widths, the scan shift simulation through all six chains and the four-state reset simulation pass on the routed top; utilization fails (55.35% against 54%) (runs/r11). Every open item is listed in `signoff/pending` with its figure; the next step is a scripted ECO on the routed top. RTL freeze is declared (below). The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
+**Status: not signed off.** Both levels have been routed to GDS. The cluster's whole `signoff` run passed every check but `electrical`, where two pins of one net are 2.7 ps over the slew limit (runs/r06, runs/r08). The top now has its own clock trunk along the horizontal channel, balanced to the clusters' registers, and global routing without overflow once the router was given the clusters' M6 capacity; it routed with no violation and was streamed to GDS (runs/r09). Its first whole `signoff` run fails `slack` (setup -0.078 ns, hold -0.006 ns), `electrical` (209 slew pins, the worst on the long reset net to the east), `clocks` (port registers up to 80 ps from the mean, the trunk having been balanced on estimated wires), `ir` (2.98% against 2.0% from the bumps) and `lvs` (two shorts through the clusters' own shapes: the top's M5 power straps were drawn across the clusters, and one net turns to M6 inside a cluster's edge, because the top's stand-in for the clusters' M5 obstruction was laid after the grid and left a strip open; the top is to be laid out again); every other check that it reached passed, and `drc` had not ended when the runs were stopped (runs/r11). Flat timing across both levels with extracted parasitics fails by 80.5 ps of setup on the `tile_tvalid` input and 24.3 ps of hold on `scan_out[4]` (runs/r10). Of the own scripts, the latency count, SLVT share, channel widths, the scan shift simulation through all six chains and the four-state reset simulation pass on the routed top; utilization fails (55.35% against 54%) (runs/r11). Every open item is listed in `signoff/pending` with its figure; the next step is a scripted ECO on the routed top. RTL freeze is declared (below). The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
 
 ## Targets and results
 
