@@ -10,7 +10,7 @@ The routed `pea_cluster` at commit f016d95: tile bank 0 on the west edge, bank 1
 
 The routed `pea_top` at commit 70e1918, on the routed cluster's views: the west column, the stations in the horizontal channel, the fabric's M6 bus over the top row and its middle stage in the middle vertical channel, the result slice at the east end.
 
-**Status: not signed off.** Both levels have been routed to GDS. The cluster's whole `signoff` run passed every check but `electrical`, where two pins of one net are 2.7 ps over the slew limit (runs/r06, runs/r08). The top now has its own clock trunk along the horizontal channel, balanced to the clusters' registers, and global routing without overflow once the router was given the clusters' M6 capacity; it routed with no violation and was streamed to GDS (runs/r09). Its first whole `signoff` run fails `slack` (setup -0.078 ns, hold -0.006 ns), `electrical` (209 slew pins, the worst on the long reset net to the east), `clocks` (port registers up to 80 ps from the mean, the trunk having been balanced on estimated wires), `ir` (2.98% against 2.0% from the bumps) and `lvs` (two shorts through the clusters' own shapes: the top's M5 power straps were drawn across the clusters, and one net turns to M6 inside a cluster's edge, because the top's stand-in for the clusters' M5 obstruction was laid after the grid and left a strip open; the top is to be laid out again); every other check that it reached passed, and `drc` had not ended when the runs were stopped (runs/r11). Flat timing across both levels with extracted parasitics fails by 80.5 ps of setup on the `tile_tvalid` input and 24.3 ps of hold on `scan_out[4]` (runs/r10). Of the own scripts, the latency count, SLVT share, channel widths, the scan shift simulation through all six chains and the four-state reset simulation pass on the routed top; utilization fails (55.35% against 54%) (runs/r11). Every open item is listed in `signoff/pending` with its figure; the next step is a scripted ECO on the routed top. RTL freeze is declared (below). The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
+**Status: not signed off.** Both levels have been routed to GDS. The cluster's whole `signoff` run passed every check but `electrical`, where two pins of one net are 2.7 ps over the slew limit (runs/r06, runs/r08). The top now has its own clock trunk along the horizontal channel, balanced to the clusters' registers, and global routing without overflow once the router was given the clusters' M6 capacity; it routed with no violation and was streamed to GDS (runs/r09). Its first whole `signoff` run fails `slack` (setup -0.078 ns, hold -0.006 ns), `electrical` (209 slew pins, the worst on the long reset net to the east), `clocks` (port registers up to 80 ps from the mean, the trunk having been balanced on estimated wires), `ir` (2.98% against 2.0% from the bumps) and `lvs` (two shorts through the clusters' own shapes: the top's M5 power straps were drawn across the clusters, and one net turns to M6 inside a cluster's edge, because the top's stand-in for the clusters' M5 obstruction was laid after the grid and left a strip open; the top is to be laid out again); every other check that it reached passed, and `drc` had not ended when the runs were stopped (runs/r11). Flat timing across both levels with extracted parasitics fails by 80.5 ps of setup on the `tile_tvalid` input and 24.3 ps of hold on `scan_out[4]` (runs/r10). Of the own scripts, the latency count, SLVT share, channel widths, the scan shift simulation through all six chains and the four-state reset simulation pass on the routed top; utilization fails (55.35% against 54%) (runs/r11). Every open item is listed in `signoff/pending` with its figure; the next steps are the top's layout again with its M5 stand-in laid before the grid, then a scripted ECO on the routed top. RTL freeze is declared (below). The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 | Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps | setup slack +0.020 ns at SS, routed and extracted (`signoff` slack passes) | runs/r08, f016d95 |
 | Core clock and APB, top | 1.25 ns and 5.0 ns at SS | WNS -0.078 ns routed and extracted (`signoff` slack fails, 25 endpoints); +0.002 ns at global routing | runs/r11, runs/r09, 70e1918 |
 | Hold at FF | 10 ps | cluster +0.013 ns (`signoff`, 5,932 hold buffers); top -0.006 ns routed (`signoff`, 19 endpoints, 4,364 hold buffers) | runs/r08, runs/r11 |
-| Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` (PARTIAL, no failure) at both levels; all top interfaces met when placed but one station path (-0.019 ns) | runs/r05, a10df1f |
+| Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` at both levels (runs/r05); in flat timing of the routed top the `tile_tvalid` input misses by 80.5 ps and `res_tready` by 37.2 ps, the derates on some 630 ps of top clock latency taking about 60 ps of each | runs/r10, 70e1918 |
 | SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on both routed databases | runs/r11 |
 | Top clock balance | clusters' registers clocked with the top's (specification, clock plan) | own trunk: fences and clusters (pin plus 197.9 ps) within 17.0 ps at SS on estimated wires; routed, port registers up to 80 ps from the mean (`signoff` clocks fails) | runs/r09, runs/r11 |
 | Cluster utilization | 54% | 55.35% routed (open), 52.5% placed | runs/r06 |
@@ -38,7 +38,7 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 
 ## RTL freeze
 
-The RTL is frozen at commit f7abd1b, the last change to `rtl/`: the result slice drives `res_tlast` low without a beat. The runs since then (the cluster's routing and whole sign-off, the top's clock tree and global routing, flat timing after global routing) call for no RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit and in `runs/`.
+The RTL is frozen at commit f7abd1b, the last change to `rtl/`: the result slice drives `res_tlast` low without a beat. The runs since then (the cluster's routing and whole sign-off, the top's trunk, routing and first whole sign-off, flat timing) call for no RTL change yet: their misses are first for the layout, the trunk's balance and an ECO. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit and in `runs/`.
 
 ## Layout of the repository
 
