@@ -223,6 +223,6 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - -0.687
      - -0.006 (FF)
      - 0
-     - not ended (418 windows)
+     - not ended (271 of 418 windows)
      - IR 2.98%
      - ``r11_top_signoff.rst``

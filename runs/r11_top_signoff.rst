@@ -30,7 +30,7 @@ Results
    * - lvs
      - open: 2 shorts (the kit has no LVS deck; signoff traces metal and vias to the cells' pins, and the clusters are traced to their pins only)
    * - drc, goals, record, levels
-     - not reached or not ended when the runs were stopped: drc had judged 16 of its 418 windows
+     - not reached or not ended when the runs were stopped: drc had written the reports of 271 of its 418 windows, with no verdict yet
 
 .. code-block:: text
 
