@@ -74,6 +74,8 @@ module pea_apb_regs (
   logic [7:0]            count_clear;
   logic [7:0][31:0]      issue_count;
   logic [7:0][31:0]      stall_count;
+  logic [7:0]            issue_seen;         // sts_issue one cycle late
+  logic [7:0]            stall_seen;         // sts_stall one cycle late
   logic                  local_done;
   logic                  local_error;
   logic [31:0]           read_first;
@@ -172,11 +174,24 @@ module pea_apb_regs (
   // COUNTERS
   assign count_clear = write & top_space & top_reg == REG_COUNT_CLEAR ? cmd_wdata[7:0] : 8'd0;
 
+  // The strobes come from the stations across the die and are registered here before the increment,
+  // so a counter takes each strobe one cycle later than the strobe reaches this block. A clear also drops the strobe held
+  // here, so a clear counts from the same strobe as without this register: the first one after its cycle.
   for (genvar c = 0; c < 8; c++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issue_seen[c] <= 1'b0;
+        stall_seen[c] <= 1'b0;
+      end else begin
+        issue_seen[c] <= sts_issue[c] & !count_clear[c];
+        stall_seen[c] <= sts_stall[c] & !count_clear[c];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n | count_clear[c]) begin
         issue_count[c] <= 32'd0;
-      end else if (sts_issue[c]) begin
+      end else if (issue_seen[c]) begin
         issue_count[c] <= issue_count[c] + 32'd1;
       end
     end
@@ -184,7 +199,7 @@ module pea_apb_regs (
     always_ff @(posedge clk) begin
       if (!rst_n | count_clear[c]) begin
         stall_count[c] <= 32'd0;
-      end else if (sts_stall[c]) begin
+      end else if (stall_seen[c]) begin
         stall_count[c] <= stall_count[c] + 32'd1;
       end
     end

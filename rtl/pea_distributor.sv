@@ -51,6 +51,7 @@ module pea_distributor (
   logic            expect_first_next;
   logic            pins_held;           // the pins show the beat that was checked in the previous cycle
   logic [7:0]      checked_mask;
+  logic            checked_user;
   logic [7:0]      packet_mask;
   logic            packet_program;
   logic [7:0]      row;
@@ -64,8 +65,10 @@ module pea_distributor (
   logic [7:0]      first_mask;
   logic            take_first;
   logic [7:0]      credit_taken;
+  logic [7:0][1:0] credit_kept;         // credits after this cycle's returns, before any taken
   logic [7:0]      has_credit;
-  logic            pins_ok;
+  logic [7:0]      has_spare;
+  logic            held_ok;
   logic [7:0]      start_now;
   logic [7:0]      halted_view;
   logic [7:0]      beat_sel;
@@ -90,8 +93,10 @@ module pea_distributor (
 
   // CREDITS
   for (genvar c = 0; c < 8; c++) begin : g_credit
-    assign credit_next[c] = credit[c] + 2'(credit_return[c]) - 2'(credit_taken[c]);
-    assign has_credit[c]  = credit_next[c] != 2'd0;
+    assign credit_kept[c] = credit[c] + 2'(credit_return[c]);
+    assign credit_next[c] = credit_kept[c] - 2'(credit_taken[c]);
+    assign has_credit[c]  = credit_kept[c] != 2'd0;
+    assign has_spare[c]   = credit_kept[c][1];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -107,14 +112,20 @@ module pea_distributor (
   // ADMISSION
   // A tile waits at the pins until every addressed cluster has a credit, and takes the credits with its
   // first beat. Once started it is taken at one beat per cycle.
+  // The decision uses no pin but tile_tvalid and tile_tlast, so that the input cone of the ready flop is
+  // short. A first beat that waits at the pins is checked against its destination and tile_tuser as
+  // registered in the cycle before, so it is admitted no earlier than the cycle after it arrives. After a
+  // one-beat tile taken now, every cluster must keep a credit beyond the one that the beat may take.
   assign expect_first_next = take ? tile_tlast : expect_first;
-  assign pins_ok           = tile_tuser | &(has_credit | ~dest_mask);
+  assign held_ok           = pins_held & (checked_user | &(has_credit | ~checked_mask));
 
   always_comb begin
     if (!expect_first_next) begin
       admit = 1'b1;
     end else if (tile_tvalid & !take) begin
-      admit = pins_ok;
+      admit = held_ok;
+    end else if (take & expect_first) begin
+      admit = &has_spare;
     end else begin
       admit = &has_credit;
     end
@@ -132,6 +143,7 @@ module pea_distributor (
 
   always_ff @(posedge clk) begin
     checked_mask <= dest_mask;
+    checked_user <= tile_tuser;
   end
 
   assign error_bad_dest = take_first & bad_dest;
