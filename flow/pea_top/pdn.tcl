@@ -150,6 +150,84 @@ foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
 
+# CHANNEL M3 STRAPS
+# In front of a pin field the M5 straps stop 2 um short of the clusters, and their
+# via stacks with them, so the horizontal channel's three outer rails on each side
+# reached M5 only along the M2 rails, up to 30 um, and dropped 2.8% (runs/r13).
+# Each stack column in the channel is joined into an M3 strap of its pads' width
+# across every rail of its net in the channel, with a via onto each rail that had
+# none. The M3 track under a stack column is taken by its pads already.
+set channel_lo [[$block getDieArea] yMin]
+set channel_hi [[$block getDieArea] yMax]
+foreach inst $clusters {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set channel_hi [expr {min($channel_hi, [$box yMin])}]
+  } else {
+    set channel_lo [expr {max($channel_lo, [$box yMax])}]
+  }
+}
+set m3 [$tech findLayer M3]
+set joined_columns 0
+set added_vias 0
+foreach net_name {VDD VSS} {
+  set rails {}
+  set columns [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2" || [[$via getTopLayer] getName] ne "M3"} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        if {$y > $channel_lo && $y < $channel_hi} {
+          dict lappend columns $x [list $y $via $swire]
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq "M2"
+                && [$sbox yMin] > $channel_lo && [$sbox yMax] < $channel_hi} {
+        lappend rails [list [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  dict for {x stack} $columns {
+    lassign [lindex $stack 0] - via swire
+    set have {}
+    foreach level $stack {
+      lappend have [lindex $level 0]
+    }
+    set ys {}
+    foreach rail $rails {
+      lassign $rail y x0 x1
+      if {$x0 < $x && $x < $x1} {
+        lappend ys $y
+      }
+    }
+    if {[llength $ys] <= [llength $have]} {
+      continue
+    }
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $m3} {
+        set pad $box
+      }
+    }
+    set ys [lsort -integer $ys]
+    odb::dbSBox_create $swire $m3 [expr {$x + [$pad xMin]}] [expr {[lindex $ys 0] + [$pad yMin]}] \
+      [expr {$x + [$pad xMax]}] [expr {[lindex $ys end] + [$pad yMax]}] STRIPE
+    incr joined_columns
+    foreach y $ys {
+      if {$y ni $have} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr added_vias
+      }
+    }
+  }
+}
+if {$joined_columns == 0} {
+  utl::error FLW 11 "No via stack column in the horizontal channel was joined"
+}
+utl::report "Channel M3 straps: $joined_columns columns, $added_vias vias onto outer rails"
+
 # No M5 strap of the top's may lie over a cluster.
 set over 0
 foreach net_name {VDD VSS} {
