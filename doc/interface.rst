@@ -206,7 +206,7 @@ Top register map
      - ``CREDITS``
      - RO
      - 0xAAAA
-     - [2c+1:2c] bank credits that the distributor holds for cluster c
+     - [2c+1:2c] bank credits that the distributor holds for cluster c; a tile's credits leave this count one cycle after its first beat is accepted
    * - 0x024
      - ``COUNT_CLEAR``
      - WO

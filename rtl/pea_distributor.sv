@@ -56,7 +56,6 @@ module pea_distributor (
   logic            packet_program;
   logic [7:0]      row;
   logic [7:0][1:0] credit;
-  logic [7:0][1:0] credit_next;
   logic [7:0]      start_pending;       // START sent, the cluster not yet seen running
 
   logic            broadcast;
@@ -64,8 +63,9 @@ module pea_distributor (
   logic [7:0]      dest_mask;
   logic [7:0]      first_mask;
   logic            take_first;
+  logic            first_taken;         // a first beat was taken in the previous cycle
   logic [7:0]      credit_taken;
-  logic [7:0][1:0] credit_kept;         // credits after this cycle's returns, before any taken
+  logic [7:0][1:0] credit_kept;         // credits after this cycle's returns and the last cycle's take
   logic [7:0]      has_credit;
   logic [7:0]      has_spare;
   logic            held_ok;
@@ -82,7 +82,6 @@ module pea_distributor (
   // admitted because every cluster had a credit, and the mask is formed now.
   assign take_first   = take & expect_first;
   assign first_mask   = pins_held ? checked_mask : dest_mask;
-  assign credit_taken = take_first & !tile_tuser ? first_mask : 8'd0;
 
   always_ff @(posedge clk) begin
     if (take_first) begin
@@ -91,10 +90,21 @@ module pea_distributor (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_taken <= 1'b0;
+    end else begin
+      first_taken <= take_first;
+    end
+  end
+
   // CREDITS
+  // A tile's credits leave the counts in the cycle after its first beat, from the registered mask, so
+  // that no pin reaches the counts. Admission in the cycle of the take allows for it (see below).
+  assign credit_taken = first_taken & !packet_program ? packet_mask : 8'd0;
+
   for (genvar c = 0; c < 8; c++) begin : g_credit
-    assign credit_kept[c] = credit[c] + 2'(credit_return[c]);
-    assign credit_next[c] = credit_kept[c] - 2'(credit_taken[c]);
+    assign credit_kept[c] = credit[c] + 2'(credit_return[c]) - 2'(credit_taken[c]);
     assign has_credit[c]  = credit_kept[c] != 2'd0;
     assign has_spare[c]   = credit_kept[c][1];
 
@@ -102,7 +112,7 @@ module pea_distributor (
       if (!rst_n) begin
         credit[c] <= 2'd2;
       end else begin
-        credit[c] <= credit_next[c];
+        credit[c] <= credit_kept[c];
       end
     end
   end
