@@ -1470,7 +1470,8 @@ module pea_tb;
   endtask
 
   // A program packet for a running cluster is dropped with PROG_RUNNING and irq, and the kernel's words
-  // are unchanged. A broadcast program still reaches the halted clusters.
+  // are unchanged. A broadcast program still reaches the halted clusters, and a program addressed to a
+  // halted cluster goes in while another cluster runs.
   task automatic test_prog_running();
     kernel main;
     int unsigned active;
@@ -1523,6 +1524,28 @@ module pea_tb;
     send_tile(4'd8, random_rows(2, 16'hFFFF));
     wait_tiles(500);
     check_top_state();
+
+    // Program for a halted cluster while cluster 0 runs
+    reg_write(cluster_addr(6, CL_PARAM0), 32'h0013);
+    send_program(4'd0, main);
+    wait_tiles(500);
+    declare_group(8'h01);
+    reg_write(cluster_addr(0, CL_CTRL), 32'h1);
+    wait_status(8'h01, 1'b0, 500);
+    send_program(4'd6, stream_kernel(5));
+    wait_tiles(500);
+    reg_expect(REG_ERROR, expected_error(), "ERROR after a program for a halted cluster");
+    check_irq();
+
+    declare_group(8'h40);
+    reg_write(cluster_addr(6, CL_CTRL), 32'h1);
+    send_tile(4'd0, random_rows(8, 16'hFFFF));
+    send_tile(4'd0, random_rows(8, 16'hFFFF));
+    wait_status(8'h41, 1'b1, 1000);
+    wait_results(500);
+    check_top_state();
+    check_cluster(0, 1'b0);
+    check_cluster(6, 1'b1);
   endtask
 
   // A start that must pass a tile stalled for credits, and a start written during back-to-back broadcasts
