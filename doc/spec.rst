@@ -821,7 +821,7 @@ Layers
 Bus plan
 --------
 
-No bus has a feedthrough, since no top-level signal passes through a partition. The worst stage slack of each bus comes from the first flat timing run on the routed top, with both levels' extracted parasitics (runs/r10), in ``func``: setup at SS, then hold at FF, in ps. SRAM paths rest on typical-only models. This is a first draft: three stages miss, and the port budgets are to be weighed against the top's clock latency.
+No bus has a feedthrough, since no top-level signal passes through a partition. The worst stage slack of each bus comes from flat timing of the routed levels, with both levels' extracted parasitics (runs/r14), in ``func``: setup at SS, then hold at FF, in ps. SRAM paths rest on typical-only models. Every stage meets its timing. The least margins are the ``res_tready`` input (1.5 of setup) and the collector to the result slice (67.3).
 
 .. list-table::
    :header-rows: 1
@@ -835,27 +835,27 @@ No bus has a feedthrough, since no top-level signal passes through a partition. 
      - 181 per station
      - Distributor, station 1 or 2, cluster input register
      - M4 in the channel, M6 over the channel-side edges
-     - tile write: 114.5 (station to west column, the credit) and 8.9 (west column to station); register bus: 538.7 and 22.6
+     - tile write: 193.5 (station to west column, the credit) and 28.3 (station to cluster); register bus: 451.0 and 22.3
    * - Results, credits, status, sync levels
      - 43 per cluster in, 5 per cluster out
      - Cluster flop, station register, west column
      - M4 and M6
-     - results 144.0 (station to collector) and 19.3 (credit, west column to station); status -78.2 (station to the APB counters, a miss) and 44.2; sync 303.0 and 21.4
+     - results 224.1 (station to collector) and 23.9 (credit, station to cluster); status 187.8 (station to the APB block's input register) and 64.7; sync 290.1 and 19.5
    * - Result stream
      - 71
      - Collector register, output slice at the east end
      - M4 and M6 along the channel
-     - 93.0 (collector to slice) and 116.9 (output ports); the ``res_tready`` input misses setup by 37.2
+     - 67.3 (collector to slice) and 78.6 (output ports); the ``res_tready`` input keeps 1.5 of setup
    * - Chain links
      - 64 per link
      - None, register to register in one cycle
      - M4 across the vertical channels, M5 down the east strip for the turnaround
-     - 457.4 and 83.7
+     - 450.5 and 112.5
    * - Fabric bus
      - 289
      - West column stage, middle channel stage
      - M6 over the top row, down to the repeaters and flops in the vertical channels
-     - 279.3 (output ports) and 98.6 (input ports); between the stages 717.5 and -5.5, a hold miss
+     - 271.6 (input ports) and 75.6 (input ports); between the stages 640.6 and 59.3
 
 The fabric bus belongs to the fabric and has no backpressure. Its flops have no reset. A core reset alone drops no beat, and ``fab_out_valid`` is known two cycles after ``fab_in_valid`` is. The first stage sits in the west column beside the pins and the second in the middle vertical channel, which splits the 599 um crossing into two hops of about 295 um, each with its repeaters in the vertical channels. Three stages are allowed, and the spare one is kept for the flat run's findings.
 

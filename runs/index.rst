@@ -270,3 +270,36 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r13_clean_rebuild.rst``
+   * - Top: status register, admission without the destination, M3 channel straps, 30% slew margin
+     - af62af0
+     - top
+     - sign-off of slack, clocks, electrical, ir, power only: open electrical (1 pin, 0.8 ps)
+     - +0.010
+     - 0
+     - +0.002 (FF)
+     - 0
+     - 
+     - 28,374 cells, IR 1.41%
+     - ``r14_top_rtl_grid_slew.rst``
+   * - Top: credits taken a cycle later, 35% slew margin
+     - 82c73d0
+     - top
+     - sign-off: every check passes but levels (cluster report older than the top's RTL)
+     - +0.032
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0 (418 of 2,088 windows)
+     - 28,979 cells, IR 1.58%
+     - ``r14_top_rtl_grid_slew.rst``
+   * - Flat timing on the r14 top and the r13 cluster
+     - 82c73d0
+     - both
+     - flat timing: pass
+     - +0.002
+     - 0
+     - +0.005 (FF)
+     - 
+     - 
+     - 
+     - ``r14_top_rtl_grid_slew.rst``

@@ -15,16 +15,16 @@ pea_cluster,timed_endpoints,26391
 pea_cluster,wire_length_um,406116
 pea_top,bench_issue_permille,1000
 pea_top,bench_refill_cycles,256
-pea_top,cell_area_um2,4207.63
+pea_top,cell_area_um2,4423.72
 pea_top,core_area_um2,205751
 pea_top,die_area_um2,207269
 pea_top,excepted_endpoints,342
 pea_top,exceptions,10
-pea_top,hold_slack_ns,0.006077
+pea_top,hold_slack_ns,0.014828
 pea_top,max_delays_ns,1.25
 pea_top,period_ns,1.25
-pea_top,power_mw,212.959
-pea_top,setup_slack_ns,-0.04055
-pea_top,synth_cells,18146
-pea_top,timed_endpoints,19332
-pea_top,wire_length_um,860517
+pea_top,power_mw,213.704
+pea_top,setup_slack_ns,0.031864
+pea_top,synth_cells,18348
+pea_top,timed_endpoints,19404
+pea_top,wire_length_um,878373

@@ -8,9 +8,9 @@ The routed `pea_cluster` at commit 883b447, rebuilt from a clean build: tile ban
 
 ![Routed pea_top](runs/pea_top_routed.png)
 
-The routed `pea_top` at commit 883b447, on that cluster's views: the west column, the stations in the horizontal channel, the fabric's M6 bus over the top row and its middle stage in the middle vertical channel, the result slice at the east end.
+The routed `pea_top` at commit 82c73d0, on that cluster's views: the west column, the stations in the horizontal channel, the fabric's M6 bus over the top row and its middle stage in the middle vertical channel, the result slice at the east end.
 
-**Status: `pea_cluster` is signed off; `pea_top` is not.** Both levels were rebuilt from a clean build at commit 883b447, routed with no violation and streamed to GDS (runs/r13). The cluster's back end now keeps 10% of the slew limit free in repair, which cleared its last two slew pins, and its whole `signoff` run gives SIGNOFF PASS (setup +21.7 ps at SS, hold +13.9 ps at FF). The top was laid out again with the clusters' M5 obstruction laid before the grid, the test controls repaired, tie buffers taken out and its clock trunk balanced on a fitted wire estimate (runs/r12); its whole `signoff` run ends every check with SIGNOFF OPEN: `lvs`, `drc`, `clocks` and 23 other checks pass. Three checks stay open at the top: `slack` (setup -40.6 ps at SS on 18 endpoints, from the east station's status into the APB block's counters and from the `tile_tvalid` input through the distributor's credit check; hold +6.1 ps), `electrical` (11 pins up to 19.4 ps over the slew limit at SS, in the west station's link drivers) and `ir` (2.82% on VDD against 2.0%, on the channel's outer rails in front of the clusters' pin fields, which reach M5 only far apart). Flat timing across both levels with extracted parasitics fails by 83.7 ps of setup on the tile input ports, 40.5 ps on the status path and 8.1 ps of hold on `scan_out[4]`. Of the own scripts, the latency count, SLVT share, channel widths, the scan shift simulation through every chain at both levels and the four-state reset simulation pass; cluster utilization fails (55.36% against 54%). Every open item is listed in `signoff/pending` with its figure and cause. The next steps are a register stage on the status path and a shorter admission cone in the distributor (RTL changes with their reasons from these reports), M3 straps across the channel height in the top's grid, and a larger slew margin at the top. The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
+**Status: `pea_cluster` is signed off; `pea_top` passes every check of its whole run but `levels`.** The cluster was rebuilt from a clean build at commit 883b447 and its whole `signoff` run gives SIGNOFF PASS (setup +21.7 ps at SS, hold +13.9 ps at FF, runs/r13). The top was rebuilt on that cluster's views at commit 82c73d0 and its whole `signoff` run passes 28 checks and fails `levels` alone, because the cluster's last report read the top's RTL before its changes (runs/r14); the cluster's whole run is being made again on the same tree. Three RTL changes with their reasons from the reports of runs/r13 and runs/r14 moved the last setup paths into registers: the status strobes are registered at the APB block before the counters, the tile admission reads no destination at the pins, and a tile's credits leave the counts one cycle after its first beat. M3 straps join the channel's via stacks across the whole channel height, which halved the static drop (2.82% to 1.58%), and the top's repair keeps 35% of the slew limit free, which cleared the link drivers. Flat timing across both levels with extracted parasitics passes in `func` and `shift` (setup +1.5 ps on the `res_tready` input, hold +4.9 ps). Of the own scripts, the latency count, SLVT share, channel widths, the scan shift simulation through every chain at both levels and the four-state reset simulation pass; cluster utilization fails (55.36% against 54%). Every open item is listed in `signoff/pending` with its figure and cause. The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
 
 ## Targets and results
 
@@ -19,26 +19,26 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps | setup slack +0.022 ns at SS, routed and extracted (`signoff` slack passes) | runs/r13, 883b447 |
-| Core clock and APB, top | 1.25 ns and 5.0 ns at SS | WNS -0.041 ns routed and extracted (`signoff` slack fails, 18 endpoints); -0.011 ns at global routing | runs/r13, 883b447 |
-| Hold at FF | 10 ps | cluster +0.014 ns (`signoff`, 5,932 hold buffers); top +0.006 ns (`signoff`, 4,348 hold buffers) | runs/r13, 883b447 |
-| Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` at both levels (runs/r05); in flat timing of the routed levels the `tile_tvalid` input misses by 83.7 ps (26.0 ps in the top's own sign-off, whose mean clock arrival leaves out the clusters' own trees); `res_tready` keeps 22.2 ps | runs/r13, 883b447 |
-| SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on both routed databases | runs/r13, 883b447 |
-| Top clock balance | clusters' registers clocked with the top's (specification, clock plan) | own trunk: fences and clusters (pin plus 202.7 ps) within 16.7 ps at SS on the fitted wire estimate; routed, port registers within 17.7 ps of the mean at SS and 61.0 ps at FF (`signoff` clocks passes) | runs/r13, 883b447 |
+| Core clock and APB, top | 1.25 ns and 5.0 ns at SS | setup slack +0.032 ns routed and extracted (`signoff` slack passes); +0.016 ns at global routing | runs/r14, 82c73d0 |
+| Hold at FF | 10 ps | cluster +0.014 ns (`signoff`, 5,932 hold buffers, runs/r13, 883b447); top +0.015 ns (`signoff`, 4,743 hold buffers, runs/r14, 82c73d0) | runs/r13, runs/r14 |
+| Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` at both levels (runs/r05); in flat timing of the routed levels every port meets them, the least margin on the `res_tready` input (+1.5 ps setup) and the tile inputs (+61.7 ps) | runs/r14, 82c73d0 |
+| SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on both routed databases | runs/r14, 82c73d0 |
+| Top clock balance | clusters' registers clocked with the top's (specification, clock plan) | own trunk balanced to the clusters' pin plus 202.7 ps; routed, port registers within 28.5 ps of the mean at SS and 44.5 ps at FF (`signoff` clocks passes) | runs/r14, 82c73d0 |
 | Cluster utilization | 54% | 55.36% routed (open), 52.5% placed | runs/r13, runs/r02 |
 | Cells per cluster | 28,000 planned | 64,675 synthesized, 68,340 routed, at RF_DEPTH 4 (open: 2.3 times the plan) | runs/r01, runs/r13 |
-| Cells at the top | 12,000 planned | 18,146 synthesized, 27,712 routed with the clock trunk and hold buffers | runs/r13, 883b447 |
+| Cells at the top | 12,000 planned | 18,348 synthesized, 28,979 routed with the clock trunk and hold buffers | runs/r14, 82c73d0 |
 | Broadcast refill | 256 cycles | `refill_cycles` 256 | bench `workload`, 6cf71d4 |
 | Issue rate | 1,000 per 1,000 cycles | `issue_permille` 1000 | bench `workload`, 6cf71d4 |
-| Tile write latency | at most 4, equal in all clusters | 3 cycles in all eight clusters, counted by the latency script on the routed cluster's netlist under the routed top's netlist (55 paths, every fixed latency of the specification) | runs/r13, 883b447 |
+| Tile write latency | at most 4, equal in all clusters | 3 cycles in all eight clusters, counted by the latency script on the routed cluster's netlist under the routed top's netlist (55 paths, every fixed latency of the specification) | runs/r14, 82c73d0 |
 | Fabric latency | at most 3 cycles | 2 cycles, every beat checked at the ports | bench, every run |
-| Bench coverage | 90% lines and branches | top 98.8% lines, 98.1% branches; cluster 98.4% and 96.7%; `coverage` runs in CI at both levels | runs/r13, 883b447 |
-| Mutants | 85% and 70% | 100% and 100% at the top; 93.3% and 85% at the cluster | runs/r13, 883b447 |
-| Static IR drop | 1.0% cluster, 2.0% top | cluster 0.19% at 24.4 mW over its M5 pins; top 2.82% VDD and 2.42% VSS from the bumps (open) (estimates, typical-only SRAM power) | runs/r13, 883b447 |
-| Channels | at most 12 um | widest 11.982 um on the routed top, 10 channels (die 716.2 x 289.4 um) | runs/r13, 883b447 |
+| Bench coverage | 90% lines and branches | top 98.8% lines, 98.1% branches; cluster 98.4% and 96.7%; `coverage` runs in CI at both levels | runs/r14 (top), runs/r13 (cluster) |
+| Mutants | 85% and 70% | 100% and 100% at the top; 93.3% and 85% at the cluster | runs/r14 (top), runs/r13 (cluster) |
+| Static IR drop | 1.0% cluster, 2.0% top | cluster 0.19% at 24.4 mW over its M5 pins; top 1.58% VDD and 1.04% VSS from the bumps (estimates, typical-only SRAM power) | runs/r13, runs/r14 |
+| Channels | at most 12 um | widest 11.982 um on the routed top, 10 channels (die 716.2 x 289.4 um) | runs/r14, 82c73d0 |
 
 ## RTL freeze
 
-The RTL is frozen at commit f7abd1b, the last change to `rtl/`: the result slice drives `res_tlast` low without a beat. The runs since then call for no RTL change up to runs/r12. The rebuilt top of runs/r13 names two: its last setup misses are a register-to-register path across the die into the APB block's counters and the tile input's admission cone, which the layout and the trunk do not mend; those changes are the next RTL work, each with its reason in its commit. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit and in `runs/`.
+The RTL was frozen at commit f7abd1b. Since then three changes were made, each with its reason from a report, named in its commit and in runs/r14: the status strobes pass a register at the APB block before the counters (runs/r13: -40.6 ps into the counters), the tile admission reads no destination at the pins (runs/r13: -26.0 ps, -83.7 ps in flat timing), and a tile's credits leave the counts one cycle after its first beat (runs/r14: the path from `tile_tuser` into the credit registers became the worst). The RTL is frozen again at commit 827d884, and the bench of d4c100e catches the one mutant that survived on it. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit and in `runs/`.
 
 ## Layout of the repository
 
@@ -71,4 +71,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLO
 | `make signoff` | Whole `signoff` runs of both levels and every own script (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make own-scripts` | Latency count, SLVT share, utilization and channels, scan shift, four-state reset simulation and flat timing on the final databases and netlists |
 
-`build/` holds everything that is built. Each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores (runs/r13): the cluster to GDS in about 1 h 50 min (61 minutes of it detailed routing on 12 threads), its views in 3 minutes, the top to GDS in about 1 h 30 min (65 minutes of detailed routing); a whole `signoff` run took 31 minutes for the cluster at `-j 6` and 58 minutes for the top at `-j 12`, most of it `drc`.
+`build/` holds everything that is built. Each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores (runs/r13): the cluster to GDS in about 1 h 50 min (61 minutes of it detailed routing on 12 threads), its views in 3 minutes, the top to GDS in about 1 h 35 min (62 minutes of detailed routing, runs/r14); a whole `signoff` run took 31 minutes for the cluster at `-j 6` and 56 minutes for the top at `-j 8`, most of it `drc`.
