@@ -284,7 +284,7 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
    * - Top: credits taken a cycle later, 35% slew margin
      - 82c73d0
      - top
-     - sign-off: every check passes but levels (cluster report older than the top's RTL)
+     - sign-off: SIGNOFF PASS (second whole run, after the cluster's run on the same tree)
      - +0.032
      - 0
      - +0.015 (FF)

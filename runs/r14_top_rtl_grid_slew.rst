@@ -155,6 +155,22 @@ The pending rows ``pea_top:slack``, ``pea_top:electrical`` and ``pea_top:ir`` we
 
 ``levels`` compares the cluster's last report with the files that it read. The cluster's bench runs the clusters in place in the top, so its report reads the top's RTL as well, and it predates the RTL changes above. The cluster's whole run was made again on this tree (below), after which ``levels`` was run alone.
 
+``signoff run signoff/pea_cluster.toml -j 10 --record`` on the same tree gave the figures of ``r13`` again in 20 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS pea_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``signoff run signoff/pea_top.toml --only levels --out build/signoff/pea_top_levels`` then gave ``PASS  levels       1 of 1 items passed, 5 s``.
+
+With the cluster's report current, the top's whole run was made again, ``signoff run signoff/pea_top.toml -j 14 --record --out build/signoff/pea_top_r14b`` (38 minutes), with the same figures:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS pea_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Flat timing and the own scripts
 -------------------------------
 
@@ -175,6 +191,7 @@ Against ``r13``, flat timing went from -83.7 to +61.7 ps on the tile input ports
 What is left
 ------------
 
+- Both levels are signed off, each with its whole ``signoff`` run on the tree of 48b5d50 (layouts of 883b447 for the cluster and 82c73d0 for the top).
 - Cluster utilization stays at 55.36% against 54% (``utilization`` in ``signoff/pending``), and the cluster at 2.3 times its planned cells (``cluster_cells``).
 - The ``res_tready`` input keeps only 1.5 ps in flat timing; the result slice's input logic is the place to gain margin if the port budget or the clusters' latency moves.
 - An ECO stage on the routed database was tried on the layout of ``r13`` and left out of the flow: sizing the drivers found the eleven slew pins on the extracted wires, but the incremental detailed route that followed started from about 530,000 violations and was stopped. A larger slew margin before routing served instead.
