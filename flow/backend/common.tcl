@@ -97,6 +97,27 @@ proc hold_endpoints {path} {
   close $out
 }
 
+# Hold repair. HOLD_CELLS names delay cells that the platform's dont-use list bars
+# (ASAP7's HB*xp67 fall under *xp*) and that hold repair alone may take: the
+# resizer picks the buffer with the most hold delay per area, and one delay cell
+# then stands where a string of BUFx2 would. They are barred again afterwards, so
+# that no other repair uses them.
+proc backend_repair_hold {} {
+  set cells {}
+  if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+    set cells [get_lib_cells $::env(HOLD_CELLS)]
+    if {![llength $cells]} {
+      utl::error FLW 59 "HOLD_CELLS: no cell matches '$::env(HOLD_CELLS)'"
+    }
+    unset_dont_use $cells
+  }
+  set failed [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+  return [list $failed $message]
+}
+
 # Legalization after repair. A level with fences names the script that gives new
 # cells their fence (NEW_CELLS_TCL).
 proc backend_legalize {} {

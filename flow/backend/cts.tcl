@@ -114,7 +114,8 @@ hold_endpoints cts/hold_endpoints_before_repair.txt
 # REPAIR_HOLD=0 leaves hold alone, for a tree whose skew needs more buffers than
 # the fences can take.
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message]} {
+  lassign [backend_repair_hold] failed message
+  if {$failed} {
     utl::warn FLW 57 "Hold repair stopped: $message"
   }
 }

@@ -28,7 +28,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+  lassign [backend_repair_hold] failed message
+  if {$failed} {
+    utl::error FLW 60 "Hold repair failed: $message"
+  }
 }
 backend_legalize
 global_route -end_incremental -verbose -allow_congestion -congestion_report_file grt/congestion_repair_timing.rpt
