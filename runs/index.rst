@@ -303,3 +303,47 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r14_top_rtl_grid_slew.rst``
+   * - Cluster hold repair trials at the clock tree stage: BUFx2, HB1xp67, HB2xp67, any HB at 20 and 15 ps
+     - 09669d9
+     - cluster
+     - clock tree
+     - +0.009
+     - 0
+     - +0.010 to +0.019 (FF)
+     - 
+     - 
+     - 54.39% to 55.32%
+     - ``r15_cluster_hold_cells.rst``
+   * - Cluster: HB1xp67 hold cells at 15 ps
+     - 09669d9
+     - cluster
+     - sign-off: SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0 (48 of 238 windows)
+     - 66,311 cells, 54.42%
+     - ``r15_cluster_hold_cells.rst``
+   * - Top rebuilt on those views
+     - 09669d9
+     - top
+     - sign-off: SIGNOFF PASS
+     - +0.029
+     - 0
+     - +0.013 (FF)
+     - 0
+     - 0 (418 of 2,088 windows)
+     - 28,768 cells, IR 1.53%
+     - ``r15_cluster_hold_cells.rst``
+   * - Flat timing on the r15 levels
+     - 09669d9
+     - both
+     - flat timing: pass
+     - +0.018
+     - 0
+     - +0.004 (FF)
+     - 
+     - 
+     - 
+     - ``r15_cluster_hold_cells.rst``

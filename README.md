@@ -4,13 +4,13 @@ Mendong-PEA is the eight-cluster SIMD vision array of a mobile recognition proce
 
 ![Routed pea_cluster](runs/pea_cluster_routed.png)
 
-The routed `pea_cluster` at commit 883b447, rebuilt from a clean build: tile bank 0 on the west edge, bank 1 on the east edge, the instruction SRAM at the top centre, the ports along the bottom edge.
+The routed `pea_cluster` of commit 09669d9 (runs/r15): tile bank 0 on the west edge, bank 1 on the east edge, the instruction SRAM at the top centre, the ports along the bottom edge.
 
 ![Routed pea_top](runs/pea_top_routed.png)
 
-The routed `pea_top` at commit 82c73d0, on that cluster's views: the west column, the stations in the horizontal channel, the fabric's M6 bus over the top row and its middle stage in the middle vertical channel, the result slice at the east end.
+The routed `pea_top` of commit 09669d9 (runs/r15), on that cluster's views: the west column, the stations in the horizontal channel, the fabric's M6 bus over the top row and its middle stage in the middle vertical channel, the result slice at the east end.
 
-**Status: both levels are signed off.** The cluster was rebuilt from a clean build at commit 883b447 and its whole `signoff` run gives SIGNOFF PASS (setup +21.7 ps at SS, hold +13.9 ps at FF, runs/r13). The top was rebuilt on that cluster's views at commit 82c73d0 and its whole `signoff` run gives SIGNOFF PASS (setup +31.9 ps at SS, hold +14.8 ps at FF, runs/r14). The first whole top run failed `levels` alone, because the cluster's last report had read the top's RTL before its changes; the cluster's whole run was made again on the same tree (SIGNOFF PASS, same figures), and then the top's. Three RTL changes with their reasons from the reports of runs/r13 and runs/r14 moved the last setup paths into registers: the status strobes are registered at the APB block before the counters, the tile admission reads no destination at the pins, and a tile's credits leave the counts one cycle after its first beat. M3 straps join the channel's via stacks across the whole channel height, which halved the static drop (2.82% to 1.58%), and the top's repair keeps 35% of the slew limit free, which cleared the link drivers. Flat timing across both levels with extracted parasitics passes in `func` and `shift` (setup +1.5 ps on the `res_tready` input, hold +4.9 ps). Of the own scripts, the latency count, SLVT share, channel widths, the scan shift simulation through every chain at both levels and the four-state reset simulation pass; cluster utilization fails (55.36% against 54%). Every open item is listed in `signoff/pending` with its figure and cause. The cluster is about 2.3 times its planned cell count at every register-file depth (runs/r01).
+**Status: both levels are signed off.** At commit 09669d9 the cluster was built again from its placement with hold repair on HB1xp67 delay cells at a 15 ps margin, and the top from synthesis on the new cluster's views (runs/r15). The cluster's whole `signoff` run gives SIGNOFF PASS (setup +13.6 ps at SS, hold +12.2 ps at FF, utilization 54.42%), and then the top's (setup +28.6 ps at SS, hold +13.5 ps at FF). Utilization was the one open item of the cluster's layout: BUFx2 hold buffers at a 20 ps margin had taken it to 55.36% (runs/r13), nearly all of them on scan links, whose hold slack at zero skew is 0 to 20 ps. Three RTL changes with their reasons from the reports of runs/r13 and runs/r14 moved the last setup paths into registers: the status strobes are registered at the APB block before the counters, the tile admission reads no destination at the pins, and a tile's credits leave the counts one cycle after its first beat. M3 straps join the channel's via stacks across the whole channel height, which halved the top's static drop, and the top's repair keeps 35% of the slew limit free, which cleared the link drivers. Flat timing across both levels with extracted parasitics passes in `func` and `shift` (setup +17.7 ps on the `res_tready` input, hold +3.7 ps on the west column's `scan_out[4]`). The latency count, SLVT share, utilization and channel widths, the scan shift simulation through every chain at both levels and the four-state reset simulation pass. The thinnest margins are the top's port skew at FF (61.5 ps against 62.5 ps) and the flat hold on `scan_out[4]`. The one open item, in `signoff/pending`, is the cluster's size: about 2.3 times its planned cell count at every register-file depth (runs/r01).
 
 ## Targets and results
 
@@ -18,23 +18,23 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps | setup slack +0.022 ns at SS, routed and extracted (`signoff` slack passes) | runs/r13, 883b447 |
-| Core clock and APB, top | 1.25 ns and 5.0 ns at SS | setup slack +0.032 ns routed and extracted (`signoff` slack passes); +0.016 ns at global routing | runs/r14, 82c73d0 |
-| Hold at FF | 10 ps | cluster +0.014 ns (`signoff`, 5,932 hold buffers, runs/r13, 883b447); top +0.015 ns (`signoff`, 4,743 hold buffers, runs/r14, 82c73d0) | runs/r13, runs/r14 |
-| Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` at both levels (runs/r05); in flat timing of the routed levels every port meets them, the least margin on the `res_tready` input (+1.5 ps setup) and the tile inputs (+61.7 ps) | runs/r14, 82c73d0 |
-| SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on both routed databases | runs/r14, 82c73d0 |
-| Top clock balance | clusters' registers clocked with the top's (specification, clock plan) | own trunk balanced to the clusters' pin plus 202.7 ps; routed, port registers within 28.5 ps of the mean at SS and 44.5 ps at FF (`signoff` clocks passes) | runs/r14, 82c73d0 |
-| Cluster utilization | 54% | 55.36% routed (open), 52.5% placed | runs/r13, runs/r02 |
-| Cells per cluster | 28,000 planned | 64,675 synthesized, 68,340 routed, at RF_DEPTH 4 (open: 2.3 times the plan) | runs/r01, runs/r13 |
-| Cells at the top | 12,000 planned | 18,348 synthesized, 28,979 routed with the clock trunk and hold buffers | runs/r14, 82c73d0 |
+| Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps | setup slack +0.014 ns at SS, routed and extracted (`signoff` slack passes) | runs/r15, 09669d9 |
+| Core clock and APB, top | 1.25 ns and 5.0 ns at SS | setup slack +0.029 ns routed and extracted (`signoff` slack passes); +0.017 ns at global routing | runs/r15, 09669d9 |
+| Hold at FF | 10 ps | cluster +0.012 ns (`signoff`, 3,937 HB1xp67 hold cells); top +0.013 ns (`signoff`, 4,547 BUFx2 hold buffers) | runs/r15, 09669d9 |
+| Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns | SDC held to them by `signoff --early` at both levels (runs/r05); in flat timing of the routed levels every port meets them, the least margin on the `res_tready` input (+17.7 ps setup) and the tile inputs (+80.8 ps) | runs/r15, 09669d9 |
+| SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on both routed databases | runs/r15, 09669d9 |
+| Top clock balance | clusters' registers clocked with the top's (specification, clock plan) | own trunk balanced to the clusters' pin plus 202.1 ps; routed, port registers within 28.9 ps of the mean at SS and 61.5 ps at FF against 62.5 ps (`signoff` clocks passes, with 1 ps to spare at FF) | runs/r15, 09669d9 |
+| Cluster utilization | 54% | 54.42% routed (`signoff` figure and the own check, 53.5% to 54.5%), 52.5% placed; 55.36% with BUFx2 hold buffers in runs/r13 | runs/r15, 09669d9 |
+| Cells per cluster | 28,000 planned | 64,675 synthesized, 66,311 routed, at RF_DEPTH 4 (open: 2.3 times the plan) | runs/r01, runs/r15 |
+| Cells at the top | 12,000 planned | 18,348 synthesized, 28,768 routed with the clock trunk and hold buffers | runs/r15, 09669d9 |
 | Broadcast refill | 256 cycles | `refill_cycles` 256 | bench `workload`, 6cf71d4 |
 | Issue rate | 1,000 per 1,000 cycles | `issue_permille` 1000 | bench `workload`, 6cf71d4 |
-| Tile write latency | at most 4, equal in all clusters | 3 cycles in all eight clusters, counted by the latency script on the routed cluster's netlist under the routed top's netlist (55 paths, every fixed latency of the specification) | runs/r14, 82c73d0 |
+| Tile write latency | at most 4, equal in all clusters | 3 cycles in all eight clusters, counted by the latency script on the routed cluster's netlist under the routed top's netlist (55 paths, every fixed latency of the specification) | runs/r15, 09669d9 |
 | Fabric latency | at most 3 cycles | 2 cycles, every beat checked at the ports | bench, every run |
-| Bench coverage | 90% lines and branches | top 98.8% lines, 98.1% branches; cluster 98.4% and 96.7%; `coverage` runs in CI at both levels | runs/r14 (top), runs/r13 (cluster) |
-| Mutants | 85% and 70% | 100% and 100% at the top; 93.3% and 85% at the cluster | runs/r14 (top), runs/r13 (cluster) |
-| Static IR drop | 1.0% cluster, 2.0% top | cluster 0.19% at 24.4 mW over its M5 pins; top 1.58% VDD and 1.04% VSS from the bumps (estimates, typical-only SRAM power) | runs/r13, runs/r14 |
-| Channels | at most 12 um | widest 11.982 um on the routed top, 10 channels (die 716.2 x 289.4 um) | runs/r14, 82c73d0 |
+| Bench coverage | 90% lines and branches | top 98.8% lines, 98.1% branches; cluster 98.4% and 96.7%; `coverage` runs in CI at both levels | runs/r15 |
+| Mutants | 85% and 70% | 100% and 100% at the top; 93.3% and 85% at the cluster | runs/r15 |
+| Static IR drop | 1.0% cluster, 2.0% top | cluster 0.19% at 24.2 mW over its M5 pins; top 1.53% VDD and 1.04% VSS from the bumps (estimates, typical-only SRAM power) | runs/r15, 09669d9 |
+| Channels | at most 12 um | widest 11.982 um on the routed top, 10 channels (die 716.2 x 289.4 um) | runs/r15, 09669d9 |
 
 ## RTL freeze
 
@@ -71,4 +71,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLO
 | `make signoff` | Whole `signoff` runs of both levels and every own script (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make own-scripts` | Latency count, SLVT share, utilization and channels, scan shift, four-state reset simulation and flat timing on the final databases and netlists |
 
-`build/` holds everything that is built. Each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores (runs/r13): the cluster to GDS in about 1 h 50 min (61 minutes of it detailed routing on 12 threads), its views in 3 minutes, the top to GDS in about 1 h 35 min (62 minutes of detailed routing, runs/r14); a whole `signoff` run took 31 minutes for the cluster at `-j 6` and 56 minutes for the top at `-j 8`, most of it `drc`.
+`build/` holds everything that is built. Each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores (runs/r13): the cluster to GDS in about 1 h 50 min (61 minutes of it detailed routing on 12 threads), its views in 3 minutes, the top to GDS in about 1 h 35 min (62 minutes of detailed routing, runs/r14). With the hold cells of runs/r15, the cluster's detailed routing took 36 minutes and the top's 41. A whole `signoff` run took 21 minutes for the cluster at `-j 5` and 49 minutes for the top at `-j 10`, each beside other work, most of it `drc`.
