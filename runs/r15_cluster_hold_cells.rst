@@ -6,7 +6,7 @@ The cluster's utilization was the one open item of its layout: 55.36% in ``r13_c
 Diagnosis
 ---------
 
-The hold endpoints under the 20 ps margin before repair, read from the flow's own list of the clock tree stage (``cts/hold_endpoints_before_repair.txt.ends``), are 3,814 scan inputs, 418 data inputs and 5 other pins (4,237 in all). ``r06_cluster_backend.rst`` had put the scan links' misses down to links between gated and free clock branches. The clock arrivals of the routed tree do not bear that out. Of the 5,010 links from one scan flop to the next, 2,378 stay under one clock gate, where arrivals spread by 1.2 ps at the median gate; the other 2,632 cross between gates, and only 189 of them have the capturing flop clocked more than 10 ps after the launching one (19 more than 20 ps, none more than 30). Yet the links under one gate miss the margin as well: 1,537 of the 2,378 are at 5 to 20 ps of hold slack before repair. A link is a flop's QN driving the next flop's SI over a few microns, about 29 ps at FF against a 5 ps hold time and the 10 ps hold uncertainty, so nearly every link needs a few picoseconds whatever its order. From these arrivals, stitching the chains by clock gate would spare about 200 links their second buffer, and the rest none (an estimate; not built).
+The hold endpoints under the 20 ps margin before repair, read from the flow's own list of the clock tree stage (``cts/hold_endpoints_before_repair.txt.ends``), are 3,814 scan inputs, 418 data inputs and 5 other pins (4,237 in all). ``r06_cluster_backend.rst`` had put the scan links' misses down to links between gated and free clock branches. The clock arrivals at FF on the clock tree stage's database of ``r13`` (placement-estimated wires, read in a scratch session that is not part of the flow) do not bear that out. Of the 5,010 links from one scan flop to the next, 2,378 stay under one clock gate, where arrivals spread by 1.2 ps at the median gate; the other 2,632 cross between gates, and only 189 of them have the capturing flop clocked more than 10 ps after the launching one (19 more than 20 ps, none more than 30). Yet the links under one gate miss the margin as well: 1,537 of the 2,378 are under it before repair, 1,502 of them at 10 to 20 ps of hold slack. A link is a flop's QN driving the next flop's SI over a few microns, about 29 ps at FF against a 5 ps hold time and the 10 ps hold uncertainty, so nearly every link needs a few picoseconds whatever its order. From these arrivals, stitching the chains by clock gate would spare about 200 links their second buffer, and the rest none (an estimate; not built).
 
 Each hold buffer was a BUFx2 (0.0729 um2, 12 to 14 ps at FF in the stage's paths), 1.4 of them an endpoint. ASAP7's delay cells HB1xp67 to HB4xp67 are barred by the platform's dont-use pattern ``*xp*``, and OpenROAD's hold repair takes the buffer with the most hold delay per area among those it may use, one type for the whole run.
 
