@@ -821,7 +821,7 @@ Layers
 Bus plan
 --------
 
-No bus has a feedthrough, since no top-level signal passes through a partition. The worst stage slack of each bus comes from flat timing of the routed levels, with both levels' extracted parasitics (runs/r14), in ``func``: setup at SS, then hold at FF, in ps. SRAM paths rest on typical-only models. Every stage meets its timing. The least margins are the ``res_tready`` input (1.5 of setup) and the collector to the result slice (67.3).
+No bus has a feedthrough, since no top-level signal passes through a partition. The worst stage slack of each bus comes from flat timing of the routed levels, with both levels' extracted parasitics (runs/r15), in ``func``: setup at SS, then hold at FF, in ps. SRAM paths rest on typical-only models. Every stage meets its timing. The least margins are the ``res_tready`` input (17.7 of setup) and the tile write from a station to a cluster (12.4 of hold).
 
 .. list-table::
    :header-rows: 1
@@ -835,27 +835,27 @@ No bus has a feedthrough, since no top-level signal passes through a partition. 
      - 181 per station
      - Distributor, station 1 or 2, cluster input register
      - M4 in the channel, M6 over the channel-side edges
-     - tile write: 193.5 (station to west column, the credit) and 28.3 (station to cluster); register bus: 451.0 and 22.3
+     - tile write: 116.7 (station to west column, the credit) and 12.4 (station to cluster); register bus: 505.0 and 28.4 (both west column to station)
    * - Results, credits, status, sync levels
      - 43 per cluster in, 5 per cluster out
      - Cluster flop, station register, west column
      - M4 and M6
-     - results 224.1 (station to collector) and 23.9 (credit, station to cluster); status 187.8 (station to the APB block's input register) and 64.7; sync 290.1 and 19.5
+     - results 193.3 (station to collector) and 22.5 (credit, station to cluster); status 166.1 (station to the APB block's input register) and 53.3; sync 321.6 and 20.0
    * - Result stream
      - 71
      - Collector register, output slice at the east end
      - M4 and M6 along the channel
-     - 67.3 (collector to slice) and 78.6 (output ports); the ``res_tready`` input keeps 1.5 of setup
+     - 110.9 (collector to slice) and 91.9 (output ports); the ``res_tready`` input keeps 17.7 of setup
    * - Chain links
      - 64 per link
      - None, register to register in one cycle
      - M4 across the vertical channels, M5 down the east strip for the turnaround
-     - 450.5 and 112.5
+     - 455.2 and 87.3
    * - Fabric bus
      - 289
      - West column stage, middle channel stage
      - M6 over the top row, down to the repeaters and flops in the vertical channels
-     - 271.6 (input ports) and 75.6 (input ports); between the stages 640.6 and 59.3
+     - 267.2 (input ports) and 71.4 (input ports); between the stages 629.6 and 55.3
 
 The fabric bus belongs to the fabric and has no backpressure. Its flops have no reset. A core reset alone drops no beat, and ``fab_out_valid`` is known two cycles after ``fab_in_valid`` is. The first stage sits in the west column beside the pins and the second in the middle vertical channel, which splits the 599 um crossing into two hops of about 295 um, each with its repeaters in the vertical channels. Three stages are allowed, and the spare one is kept for the flat run's findings.
 
