@@ -347,3 +347,14 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r15_cluster_hold_cells.rst``
+   * - Mapping trial: generic ABC pass, delay and area scripts
+     - 6c633b6
+     - cluster
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 64,678 (flow) / 61,298 / 73,829 cells
+     - ``r16_cluster_mapping.rst``

@@ -10,7 +10,7 @@ The routed `pea_cluster` of commit 09669d9 (runs/r15): tile bank 0 on the west e
 
 The routed `pea_top` of commit 09669d9 (runs/r15), on that cluster's views: the west column, the stations in the horizontal channel, the fabric's M6 bus over the top row and its middle stage in the middle vertical channel, the result slice at the east end.
 
-**Status: both levels are signed off.** At commit 09669d9 the cluster was built again from its placement with hold repair on HB1xp67 delay cells at a 15 ps margin, and the top from synthesis on the new cluster's views (runs/r15). The cluster's whole `signoff` run gives SIGNOFF PASS (setup +13.6 ps at SS, hold +12.2 ps at FF, utilization 54.42%), and then the top's (setup +28.6 ps at SS, hold +13.5 ps at FF). Utilization was the one open item of the cluster's layout: BUFx2 hold buffers at a 20 ps margin had taken it to 55.36% (runs/r13), nearly all of them on scan links, whose hold slack at zero skew is 0 to 20 ps. Three RTL changes with their reasons from the reports of runs/r13 and runs/r14 moved the last setup paths into registers: the status strobes are registered at the APB block before the counters, the tile admission reads no destination at the pins, and a tile's credits leave the counts one cycle after its first beat. M3 straps join the channel's via stacks across the whole channel height, which halved the top's static drop, and the top's repair keeps 35% of the slew limit free, which cleared the link drivers. Flat timing across both levels with extracted parasitics passes in `func` and `shift` (setup +17.7 ps on the `res_tready` input, hold +3.7 ps on the west column's `scan_out[4]`). The latency count, SLVT share, utilization and channel widths, the scan shift simulation through every chain at both levels and the four-state reset simulation pass. The thinnest margins are the top's port skew at FF (61.5 ps against 62.5 ps) and the flat hold on `scan_out[4]`. The one open item, in `signoff/pending`, is the cluster's size: about 2.3 times its planned cell count at every register-file depth (runs/r01).
+**Status: both levels are signed off.** At commit 09669d9 the cluster was built again from its placement with hold repair on HB1xp67 delay cells at a 15 ps margin, and the top from synthesis on the new cluster's views (runs/r15). The cluster's whole `signoff` run gives SIGNOFF PASS (setup +13.6 ps at SS, hold +12.2 ps at FF, utilization 54.42%), and then the top's (setup +28.6 ps at SS, hold +13.5 ps at FF). Utilization was the one open item of the cluster's layout: BUFx2 hold buffers at a 20 ps margin had taken it to 55.36% (runs/r13), nearly all of them on scan links, whose hold slack at zero skew is 0 to 20 ps. Three RTL changes with their reasons from the reports of runs/r13 and runs/r14 moved the last setup paths into registers: the status strobes are registered at the APB block before the counters, the tile admission reads no destination at the pins, and a tile's credits leave the counts one cycle after its first beat. M3 straps join the channel's via stacks across the whole channel height, which halved the top's static drop, and the top's repair keeps 35% of the slew limit free, which cleared the link drivers. Flat timing across both levels with extracted parasitics passes in `func` and `shift` (setup +17.7 ps on the `res_tready` input, hold +3.7 ps on the west column's `scan_out[4]`). The latency count, SLVT share, utilization and channel widths, the scan shift simulation through every chain at both levels and the four-state reset simulation pass. The thinnest margins are the top's port skew at FF (61.5 ps against 62.5 ps) and the flat hold on `scan_out[4]`. The one open item, in `signoff/pending`, is the cluster's size: about 2.3 times its planned cell count at every register-file depth (runs/r01) and with every mapping tried (runs/r16).
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures come from the run named, on the commit given. SRAM timing rests on typic
 | SLVT share | at most 35% | 0% at both levels (LVT and RVT only), own script on both routed databases | runs/r15, 09669d9 |
 | Top clock balance | clusters' registers clocked with the top's (specification, clock plan) | own trunk balanced to the clusters' pin plus 202.1 ps; routed, port registers within 28.9 ps of the mean at SS and 61.5 ps at FF against 62.5 ps (`signoff` clocks passes, with 1 ps to spare at FF) | runs/r15, 09669d9 |
 | Cluster utilization | 54% | 54.42% routed (`signoff` figure and the own check, 53.5% to 54.5%), 52.5% placed; 55.36% with BUFx2 hold buffers in runs/r13 | runs/r15, 09669d9 |
-| Cells per cluster | 28,000 planned | 64,675 synthesized, 66,311 routed, at RF_DEPTH 4 (open: 2.3 times the plan) | runs/r01, runs/r15 |
+| Cells per cluster | 28,000 planned | 64,675 synthesized, 66,311 routed, at RF_DEPTH 4 (open: 2.3 times the plan); 61,298 to 73,829 with other ABC mappings, so the logic sets the size, the eight MACs alone 19,712 | runs/r01, runs/r15, runs/r16 |
 | Cells at the top | 12,000 planned | 18,348 synthesized, 28,768 routed with the clock trunk and hold buffers | runs/r15, 09669d9 |
 | Broadcast refill | 256 cycles | `refill_cycles` 256 | bench `workload`, 6cf71d4 |
 | Issue rate | 1,000 per 1,000 cycles | `issue_permille` 1000 | bench `workload`, 6cf71d4 |
