@@ -4,7 +4,11 @@ export TMPDIR := /tmp
 include flow/Makefile.cluster
 include flow/Makefile.top
 
+# Checks that signoff runs side by side: CI's partial runs share the machine with
+# the cluster's placement, and a whole run of the top is mostly its drc.
 SIGNOFF_CORES ?= 4
+SIGNOFF_CORES_CLUSTER ?= 5
+SIGNOFF_CORES_TOP ?= 10
 CLUSTER_TOML := signoff/pea_cluster.toml
 
 .PHONY: check model-test function-cluster function-top early-cluster early-top signoff signoff-cluster signoff-top \
@@ -52,10 +56,11 @@ RECORD ?=
 signoff: signoff-cluster signoff-top own-scripts
 
 signoff-cluster: $(CLUSTER_BUILD)/final.gds
-	signoff run $(CLUSTER_TOML) -j $(SIGNOFF_CORES) $(RECORD)
+	signoff run $(CLUSTER_TOML) -j $(SIGNOFF_CORES_CLUSTER) $(RECORD)
 
-signoff-top: $(TOP_BUILD)/final.gds
-	signoff run $(TOP_TOML) -j $(SIGNOFF_CORES) $(RECORD)
+# The top's check 'levels' reads the cluster's verdict, so the cluster is judged first.
+signoff-top: $(TOP_BUILD)/final.gds | signoff-cluster
+	signoff run $(TOP_TOML) -j $(SIGNOFF_CORES_TOP) $(RECORD)
 
 # OWN SCRIPTS
 # Each writes its log to build/own and exits non-zero on a miss or when it cannot run.

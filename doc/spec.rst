@@ -14,7 +14,7 @@ Units
 ~~~~~
 
 - **Sequencer.** Fetches one 64-bit bundle per cycle from the 256x64 instruction SRAM. Two nested zero-overhead loops compare the fetch address with the loop end, and a loop body of any length, one bundle included, issues at one bundle per cycle. It also decodes ``WAIT``, ``SEND``, ``HALT``, ``SETA`` and the reduction operations, and halts on an illegal bundle before issuing it.
-- **PEs.** Eight 16-bit PEs, each two 8-bit lanes or one 16-bit lane. Each has a register file of ``RF_DEPTH`` entries with six read and three write ports, a 32-bit accumulator, a one-bit mask and the exchange pair r0 and r1, which both neighbours read directly. ``RF_DEPTH`` was planned at 8 and may lie between 4 and 12. Trial synthesis gave 64,678 cells at 4, 68,699 at 8 and 76,304 at 12, every one far above the planned 28,000, so we set it to 4, the depth nearest the plan (see the runs record of the trial synthesis).
+- **PEs.** Eight 16-bit PEs, each two 8-bit lanes or one 16-bit lane. Each has a register file of ``RF_DEPTH`` entries with six read and three write ports, a 32-bit accumulator, a one-bit mask and the exchange pair r0 and r1, which both neighbours read directly. ``RF_DEPTH`` was planned at 8 and may lie between 4 and 12. Trial synthesis gave 64,678 cells at 4, 68,699 at 8 and 76,304 at 12, every one far above the first estimate of 28,000, so we set it to 4, the depth nearest that estimate (see the runs record of the trial synthesis).
 - **Tile banks.** Two 256x128 SRAMs. PE p owns bits ``16p+15:16p`` of every row.
 - **Prefetch engine.** Registers the tile write port and writes tile rows into the bank being filled, and program words into the instruction SRAM while the cluster is halted. It returns ``tw_credit`` when the PEs free a bank.
 - **Reduction unit.** Folds the eight PE results of one bundle into ``SUM``, ``MAX`` or the eight bins in one cycle.
@@ -277,6 +277,40 @@ Fixed latencies
 Sizes and margins
 -----------------
 
+Planned size
+~~~~~~~~~~~~
+
+The requirements first estimated 28,000 cells per cluster and 12,000 at the top, about 236,000 placed cells in all. Trial synthesis corrected the plan to about 65,000 cells per cluster at ``RF_DEPTH`` 4 and about 18,000 at the top, and the outlines below are derived from the corrected figures. No function was removed to approach the first estimate, and no cell was added to reach the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Corrected plan
+     - Synthesized (run)
+   * - ``pea_cluster``
+     - 28,000
+     - about 65,000
+     - 64,678 at ``RF_DEPTH`` 4 (trial synthesis record), 68,699 at 8, 76,304 at 12
+   * - ``pea_top``, own logic
+     - 12,000
+     - about 18,000
+     - 18,348 (record r15)
+   * - Whole array
+     - about 236,000
+     - about 538,000
+     - 559,256 placed and routed in record r15 (8 x 66,311 + 28,768)
+
+The logic sets the size, not the register file or the mapping:
+
+- The eight MACs hold 19,712 cells (30% of the cluster). Each has a 16-bit mode beside its two 8-bit lanes, and a 32-bit accumulator, which the instruction set requires.
+- The reduction unit holds 11,124 cells (17%), because it folds the eight PE results into the running sum, maximum or histogram bin in one cycle, as the fixed latencies require. A histogram bin alone costs about 900 cells.
+- ``RF_DEPTH`` moves the count by 6% from 4 to 8, so it cannot close a factor of 2.3. We use 4, the depth nearest the first estimate.
+- Other technology mappings give 61,298 cells (the generic ABC pass) and 73,829 (ABC's area script) against the flow's 64,678 (record r16).
+
+The limits were set from the first estimates with a ceiling of twice each (56,000 and 24,000 cells), which the sign-off size check allows up to 1.5 times for the synthesized netlist. Each outline is held as a goal on its die area, at 54% utilization of the frozen RTL: at most 22,250 um2 for the cluster (161.298 x 137.700 um) and 207,300 um2 for the top (716.2 x 289.4 um).
+
 Cluster outline
 ~~~~~~~~~~~~~~~
 
@@ -310,7 +344,7 @@ Utilization counts standard cells with taps plus macros over the core area, and 
      - 132 x 112 um, 54.2%
      - 161.3 x 136.6 um core, 53.7% planned, 52.5% placed
 
-Rounding to the grids moves the utilization slightly, and placement removes about 4% of the synthesized buffer area, so the placed cluster sits at 52.5%. The floorplan check accepts 51% to 57% on the placed cluster, ahead of the clock tree and hold repair. The utilization script holds the final layout to 53.5% to 54.5%, with standard cells, taps and macros over the core area and fill and decap cells left out. The cluster is 1.48 times the planned area, because it has 2.3 times the planned cells (see the trial synthesis record).
+Rounding to the grids moves the utilization slightly, and placement removes about 4% of the synthesized buffer area, so the placed cluster sits at 52.5%. The floorplan check accepts 51% to 57% on the placed cluster, ahead of the clock tree and hold repair. The utilization script holds the final layout to 53.5% to 54.5%, with standard cells, taps and macros over the core area and fill and decap cells left out. The outline is 1.48 times the first plan's area, because the cluster has 2.3 times the first estimate of cells (see Planned size).
 
 Die and channels
 ~~~~~~~~~~~~~~~~

@@ -63,7 +63,7 @@ The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLO
 
 | Command | Does |
 |---|---|
-| `make -j 3 check` | The test command: model tests, the own scripts' self-tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, the cluster flow through placed timing with the floorplan rules, and `signoff --early` at both levels (the top's on views cut from the placed cluster) |
+| `make -j 5 check` | The test command: model tests, the own scripts' self-tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, the cluster flow through placed timing with the floorplan rules, and `signoff --early` at both levels (the top's on views cut from the placed cluster) |
 | `make cluster` | Cluster synthesis, floorplan, power grid, placement, scan, placed timing, rules, picture |
 | `make cluster-gds` | The cluster from placement through clock tree, global and detailed routing, fill, extraction (`final.spef`), netlist (`final.v`) and GDS |
 | `make top-views` | The cluster's LEF abstract and its Liberty at SS, TT and FF, each corner in a session of its own, from the routed cluster and its SPEF |
