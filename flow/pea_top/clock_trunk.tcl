@@ -15,9 +15,10 @@
 # share one mean arrival, and each cluster's pin is to arrive earlier than that by
 # the cluster's own insertion delay, so that the registers inside the cluster are
 # clocked with the top's (the specification's clock plan). The insertion delay is
-# the mean of the min and max clock tree paths in the cluster's SS timing view.
-# Each tap and pin driver that arrives early gets buffers ahead of it until every
-# group is within half a buffer's delay of the latest one, or the rounds run out.
+# the mean register arrival that the cluster's timing view of the corner carries. Each tap driver that arrives early gets buffers ahead of it, at SS and
+# FF together, until no further buffer brings it nearer the latest arrival of
+# both corners, and each cluster pin driver likewise until its registers are
+# nearest the mean of the top's registers, or the rounds run out.
 
 namespace eval trunk {
   variable groups {west_column station_west fabric_middle station_east result_slice}
@@ -26,12 +27,19 @@ namespace eval trunk {
   variable cluster_pins {}
   # Item (group name or cluster index) -> the driver whose input takes the delay
   variable drivers {}
-  variable segment_um 90.0
+  variable segment_um 45.0
   variable trunk_master BUFx12f_ASAP7_75t_L
   variable tap_master BUFx12f_ASAP7_75t_L
   variable pin_master BUFx4f_ASAP7_75t_L
-  variable delay_master BUFx2_ASAP7_75t_L
-  variable delay_step_ps 19.0
+  # Delay cells and their delay in the trunk at each corner (ps). A BUFx12 keeps
+  # 0.59 of its SS delay at FF and a BUFx2 0.55, so a mix of the two can match a
+  # path at both corners. Wires do not speed up at all, and the clusters' trees
+  # keep 0.65.
+  variable delay_masters {
+    BUFx12_ASAP7_75t_L {slow 22.8 fast 13.5}
+    BUFx2_ASAP7_75t_L {slow 19.4 fast 10.6}
+  }
+  variable views {slow SS fast FF}
   variable rounds 6
 }
 
@@ -173,6 +181,9 @@ proc clock_trunk_build {} {
   # The trunk runs east from a root buffer beside the clk pin, along the channel's
   # centre line. Loads within 30 um of each other share a node at the first one's
   # x, and a gap longer than the segment length is cut into repeaters.
+  # Segments are kept short because wire delay is the same at SS and FF while cell
+  # delay nearly halves. With 90 um segments the routed result slice and west
+  # column were 14 ps apart at SS and 75 ps apart at FF (runs/r15).
   set port [$block findBTerm clk]
   set port_box [$port getBBox]
   set root_x [trunk::dbu 3.0]
@@ -218,8 +229,32 @@ proc clock_trunk_build {} {
   return $tap_nets
 }
 
-# Mean SS arrival (ps) of the pins in names. Pins are looked up once.
-proc trunk::mean_arrival {names} {
+# Rising clock arrival (ps) of a pin in one corner, midway between its early and
+# late arrivals, as sign-off reads the registers' mean. The pin's arrival
+# properties take the latest over all corners, so the corner is read from each
+# path's tag.
+proc trunk::arrival {pin corner} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) } [$path tag] -> path_corner] && $path_corner eq $corner} {
+        dict lappend times $side [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {[dict size $times] != 2} {
+    utl::error FLW 81 "No clock arrival at [get_full_name $pin] in corner $corner"
+  }
+  set early [tcl::mathfunc::min {*}[dict get $times min]]
+  set late [tcl::mathfunc::max {*}[dict get $times max]]
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival (ps) of the pins in names in one corner. Pins are looked up once.
+proc trunk::mean_arrival {names corner} {
   variable pins
   set sum 0.0
   foreach name $names {
@@ -229,49 +264,85 @@ proc trunk::mean_arrival {names} {
         utl::error FLW 80 "Clock sink $name is not one pin"
       }
     }
-    set sum [expr {$sum + [get_property $pins($name) arrival_max_rise]}]
+    set sum [expr {$sum + [trunk::arrival $pins($name) $corner]}]
   }
   return [expr {$sum / [llength $names]}]
 }
 
-# The cluster's insertion delay: the mean of the rising min and max clock tree
-# paths of its clk pin in the SS view
-proc trunk::cluster_insertion {} {
+# The cluster's insertion delay in one corner: the mean arrival at its registers,
+# which flow/pea_cluster_views/liberty.tcl writes into that corner's view. The
+# middle of the view's clock tree paths was 202.1 ps at SS against a mean of
+# 228.5 ps, so the clusters' registers were clocked after the top's (runs/r17).
+proc trunk::cluster_insertion {corner} {
+  set name [dict get $trunk::views $corner]
   set view {}
-  foreach lib $::env(LIBERTY) {
-    if {[string match *pea_cluster_SS.lib $lib]} {
+  foreach lib [concat $::env(LIBERTY) $::env(LIBERTY_FAST)] {
+    if {[string match *pea_cluster_$name.lib $lib]} {
       set view $lib
     }
   }
   if {$view eq {}} {
-    utl::error FLW 78 "No SS view of the cluster among the Liberty files"
+    utl::error FLW 78 "No $name view of the cluster among the Liberty files"
   }
   set in [open $view]
   set text [read $in]
   close $in
-  set values {}
-  foreach kind {min max} {
-    # The dot stands for the table's opening brace.
-    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
-    if {![regexp $pattern $text -> value]} {
-      utl::error FLW 79 "The cluster's SS view has no rising ${kind}_clock_tree_path"
-    }
-    lappend values $value
+  if {![regexp {/\* mean_register_arrival : ([0-9.]+) \*/} $text -> value]} {
+    utl::error FLW 79 "The cluster's $name view has no mean register arrival"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
-# Arrival of each item: a group's registers, or a cluster's registers by its pin
-# and insertion delay
-proc trunk::arrivals {insertion} {
+# Arrival of each item in one corner: a group's registers, or a cluster's
+# registers by its pin and insertion delay. The item "top" is the mean of all the
+# top's registers.
+proc trunk::arrivals {corner insertion} {
   set arrivals {}
+  set sum 0.0
+  set count 0
   dict for {group names} $trunk::sinks {
-    dict set arrivals $group [trunk::mean_arrival $names]
+    set mean [trunk::mean_arrival $names $corner]
+    dict set arrivals $group $mean
+    set sum [expr {$sum + $mean * [llength $names]}]
+    incr count [llength $names]
   }
   dict for {index name} $trunk::cluster_pins {
-    dict set arrivals $index [expr {[trunk::mean_arrival [list $name]] + $insertion}]
+    dict set arrivals $index [expr {[trunk::mean_arrival [list $name] $corner] + $insertion}]
   }
+  dict set arrivals top [expr {$sum / $count}]
   return $arrivals
+}
+
+# Most cells of one master that an item can take before it passes every target
+proc trunk::most {master offsets} {
+  set most 0
+  dict for {corner offset} $offsets {
+    set step [dict get $trunk::delay_masters $master $corner]
+    set most [expr {max($most, int(ceil($offset / $step)))}]
+  }
+  return $most
+}
+
+# The delay cells of each master that leave an item's worst offset over the
+# corners least. Offsets are target minus arrival (ps), one for each corner.
+proc trunk::delay_counts {offsets} {
+  lassign [dict keys $trunk::delay_masters] first second
+  set best {}
+  set best_error {}
+  for {set a 0} {$a <= [trunk::most $first $offsets]} {incr a} {
+    for {set b 0} {$b <= [trunk::most $second $offsets]} {incr b} {
+      set error 0.0
+      dict for {corner offset} $offsets {
+        set delay [expr {$a * [dict get $trunk::delay_masters $first $corner] + $b * [dict get $trunk::delay_masters $second $corner]}]
+        set error [expr {max($error, abs($offset - $delay))}]
+      }
+      if {$best_error eq {} || $error < $best_error} {
+        set best [dict create $first $a $second $b]
+        set best_error $error
+      }
+    }
+  }
+  return $best
 }
 
 proc trunk::report {title arrivals} {
@@ -283,58 +354,82 @@ proc trunk::report {title arrivals} {
 }
 
 proc clock_trunk_balance {} {
-  set insertion [trunk::cluster_insertion]
-  utl::report [format "Cluster insertion delay from its SS view: %.1f ps" $insertion]
+  set insertion {}
+  dict for {corner name} $trunk::views {
+    dict set insertion $corner [trunk::cluster_insertion $corner]
+    utl::report [format "Cluster mean register arrival from its %s view: %.1f ps" $name [dict get $insertion $corner]]
+  }
   set block [ord::get_db_block]
   set added 0
-  set target {}
+  set targets {}
   for {set round 0} {$round <= $trunk::rounds} {incr round} {
     estimate_parasitics -placement
-    set arrivals [trunk::arrivals $insertion]
-    trunk::report "Clock arrivals (ps), round $round:" $arrivals
-    # The target is the latest arrival before any delay is added. It is not
-    # raised when a driver overshoots it, or every other would chase it.
-    if {$target eq {}} {
-      set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    sta::find_timing
+    set arrivals {}
+    dict for {corner name} $trunk::views {
+      dict set arrivals $corner [trunk::arrivals $corner [dict get $insertion $corner]]
+      trunk::report "Clock arrivals (ps) at $name, round $round:" [dict get $arrivals $corner]
     }
-    # Buffers ahead of each early driver, one for each step of its lateness. The
-    # first round takes nine tenths of the steps, rounded down, so that no driver
-    # passes the target; later rounds round to the nearest step, so that none
-    # ends more than half a step off.
+    # Each corner's target is its latest arrival before any delay is added. It is
+    # not raised when a driver overshoots it, or every other would chase it.
+    if {$targets eq {}} {
+      dict for {corner values} $arrivals {
+        dict set targets $corner [tcl::mathfunc::max {*}[dict values [dict remove $values top]]]
+      }
+    }
+    # Buffers ahead of each early driver. Each driver takes the mix of delay cells
+    # whose worse corner is nearest its target. The first round takes nine tenths
+    # of each count, rounded down, so that no driver passes the targets. A cluster
+    # pin's target is the mean of the top's registers in the round, as the clock
+    # plan asks. The clusters do not move that mean, so it needs no fixing.
     set late {}
-    dict for {item value} $arrivals {
-      set steps [expr {($target - $value) / $trunk::delay_step_ps}]
-      set count [expr {$round == 0 ? int(floor(0.9 * $steps)) : round($steps)}]
-      if {$count > 0} {
-        dict set late $item $count
+    foreach item [dict keys $trunk::drivers] {
+      set offsets {}
+      dict for {corner values} $arrivals {
+        set target [expr {[dict exists $trunk::sinks $item] ? [dict get $targets $corner] : [dict get $values top]}]
+        dict set offsets $corner [expr {$target - [dict get $values $item]}]
+      }
+      set counts [trunk::delay_counts $offsets]
+      if {$round == 0} {
+        set counts [dict map {master count} $counts {expr {int(floor(0.9 * $count))}}]
+      }
+      if {[tcl::mathop::+ {*}[dict values $counts]] > 0} {
+        dict set late $item $counts
       }
     }
     if {![dict size $late] || $round == $trunk::rounds} {
       break
     }
-    dict for {item count} $late {
-      for {set i 0} {$i < $count} {incr i} {
-        set driver [dict get $trunk::drivers $item]
-        set input [$driver findITerm A]
-        set net [$input getNet]
-        incr added
-        set mid [trunk::net clk_delay_$added]
-        lassign [$driver getLocation] x y
-        $input disconnect
-        $input connect $mid
-        set master [[ord::get_db] findMaster $trunk::delay_master]
-        set inst [odb::dbInst_create $block $master clkdelay_$added]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $mid
-        dict set trunk::drivers $item $inst
+    dict for {item counts} $late {
+      dict for {master_name count} $counts {
+        set master [[ord::get_db] findMaster $master_name]
+        for {set i 0} {$i < $count} {incr i} {
+          set driver [dict get $trunk::drivers $item]
+          set input [$driver findITerm A]
+          set net [$input getNet]
+          incr added
+          set mid [trunk::net clk_delay_$added]
+          lassign [$driver getLocation] x y
+          $input disconnect
+          $input connect $mid
+          set inst [odb::dbInst_create $block $master clkdelay_$added]
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          [$inst findITerm A] connect $net
+          [$inst findITerm Y] connect $mid
+          dict set trunk::drivers $item $inst
+        }
       }
     }
     global_connect
     backend_legalize
   }
-  set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-  utl::report [format "Clock trunk: %d delay buffers, spread %.1f ps at SS" $added $spread]
-  return $spread
+  set spreads {}
+  dict for {corner values} $arrivals {
+    set values [dict values [dict remove $values top]]
+    dict set spreads [dict get $trunk::views $corner] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  utl::report [format "Clock trunk: %d delay buffers, spread %.1f ps at SS and %.1f ps at FF" $added \
+    [dict get $spreads SS] [dict get $spreads FF]]
+  return [tcl::mathfunc::max {*}[dict values $spreads]]
 }
