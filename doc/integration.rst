@@ -80,7 +80,8 @@ Clocking
 
 - ``clk`` is 1.25 ns in ``func`` and 10 ns in ``shift``. ``pclk`` is 5.0 ns in ``func`` and 10 ns in ``shift``.
 - The two clocks are asynchronous. No phase or frequency relation between them is assumed, and every crossing is inside the APB block.
-- The block's ``clk`` tree is balanced to the clusters' internal registers, taking each cluster's insertion delay from its timing view. The block's own insertion delay from the ``clk`` pin appears in its Liberty view, for balancing at the chip level.
+- The block's ``clk`` tree is balanced to the clusters' internal registers at SS and FF, taking each cluster's mean register arrival from the comment at the end of its timing view of that corner. The block's own insertion delay from the ``clk`` pin appears in its Liberty view, for balancing at the chip level.
+- The cluster's timing views carry setup and hold values searched with the cluster's 5% derates, since ``write_timing_model`` leaves derates out of its checks, so a parent that applies no derate to check arcs still sees them.
 - Port budgets count from the mean clock arrival at the block's registers, and every ``clk`` register of the top, the port registers included, is clocked near that mean.
 - ``pclk`` clocks only the APB side of the register block in the west column.
 - In ``shift``, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Chains 0 to 3 run through the clusters in chain order, cluster 0 first. Chain 4 is the top's ``clk`` chain and chain 5 its ``pclk`` chain. ``scan_mode`` and ``scan_en`` are 0 in functional operation.

@@ -445,7 +445,8 @@ The top's clock tree has its root in the west column and a trunk along the horiz
 A default tree would clock the station registers with the cluster pins, one L_c ahead of the cluster's registers. Station-to-cluster hold at FF then fails on every cluster input, about 1,100 endpoints by about 45 ps in the first estimate, and thousands of hold buffers would be needed. We therefore balance the top to the clusters' internal registers.
 
 - Every top ``clk`` register is clocked at T_pin + L_c, where T_pin is the tree's arrival at the cluster clock pins. This covers the distributor, the stations, the collector, the APB block's core side, both slices and the fabric stages.
-- The top CTS run takes L_c from the cluster's timing view through ``clock_tree_synthesis``, whose insertion-delay handling must stay on (no ``-no_insertion_delay``).
+- L_c is the mean clock arrival at the cluster's registers behind its pin, which is the figure the cluster's port budgets count from. Each timing view carries it for its corner, written with the slew that the top's pin driver gives. The middle of the view's min and max clock tree paths is not used, because it fell 26 ps short of the mean at SS.
+- The top's own trunk holds this at SS and FF together. Delay cells and trunk wires scale differently between the corners (a BUFx2 keeps 0.55 of its SS delay at FF, a trunk segment about 0.70 and the cluster's tree 0.65), so a balance at SS alone left the east end and the clusters late at FF (runs record r17). The trunk therefore uses short segments and a mix of two delay cells, chosen for the worse of the two corners.
 - The cluster's port budgets are derived against the same latency.
 
 Port budgets count from the mean clock arrival at the registers of the level, so the tree's latency does not eat into them. The sign-off clock check then holds every register on a port path close to that mean at every corner. One balanced group for all top ``clk`` registers meets this by construction, which is why the slices and the fabric stages are in it too. The ``pclk`` registers of the APB block form their own small tree in the west column.

@@ -358,3 +358,47 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 64,678 (flow) / 61,298 / 73,829 cells
      - ``r16_cluster_mapping.rst``
+   * - Top trunk balanced at SS and FF, candidates from the r15 placement
+     - before b6761a9
+     - top
+     - clock tree
+     - +0.031
+     - 0
+     - +0.017 (FF)
+     - 
+     - 
+     - spread 16.9 ps SS, 17.3 ps FF (estimates)
+     - ``r17_clock_corners.rst``
+   * - Clean run: cluster from an empty build folder
+     - f123523, b6761a9
+     - cluster
+     - sign-off: SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 66,311 cells, 54.42%
+     - ``r19_clean_signoff.rst``
+   * - Clean run: top on those views
+     - b6761a9
+     - top
+     - sign-off: SIGNOFF PASS
+     - +0.031
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0
+     - 29,233 cells, IR 1.67%
+     - ``r19_clean_signoff.rst``
+   * - Flat timing on the r19 levels
+     - b6761a9
+     - both
+     - flat timing: pass
+     - +0.010
+     - 0
+     - +0.012 (FF)
+     - 
+     - 
+     - 
+     - ``r19_clean_signoff.rst``

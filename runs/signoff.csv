@@ -15,16 +15,16 @@ pea_cluster,timed_endpoints,26391
 pea_cluster,wire_length_um,404051
 pea_top,bench_issue_permille,1000
 pea_top,bench_refill_cycles,256
-pea_top,cell_area_um2,4407.2
+pea_top,cell_area_um2,4461.41
 pea_top,core_area_um2,205751
 pea_top,die_area_um2,207269
 pea_top,excepted_endpoints,342
 pea_top,exceptions,10
-pea_top,hold_slack_ns,0.013468
+pea_top,hold_slack_ns,0.005404
 pea_top,max_delays_ns,1.25
 pea_top,period_ns,1.25
-pea_top,power_mw,212.074
-pea_top,setup_slack_ns,0.028598
+pea_top,power_mw,212.767
+pea_top,setup_slack_ns,0.031095
 pea_top,synth_cells,18348
 pea_top,timed_endpoints,19404
-pea_top,wire_length_um,878240
+pea_top,wire_length_um,878330
