@@ -296,11 +296,11 @@ The requirements first estimated 28,000 cells per cluster and 12,000 at the top,
    * - ``pea_top``, own logic
      - 12,000
      - about 18,000
-     - 18,348 (record r15)
+     - 18,348 (record r19)
    * - Whole array
      - about 236,000
      - about 538,000
-     - 559,256 placed and routed in record r15 (8 x 66,311 + 28,768)
+     - 559,721 placed and routed in record r19 (8 x 66,311 + 29,233)
 
 The logic sets the size, not the register file or the mapping:
 
@@ -856,7 +856,7 @@ Layers
 Bus plan
 --------
 
-No bus has a feedthrough, since no top-level signal passes through a partition. The worst stage slack of each bus comes from flat timing of the routed levels, with both levels' extracted parasitics (runs/r15), in ``func``: setup at SS, then hold at FF, in ps. SRAM paths rest on typical-only models. Every stage meets its timing. The least margins are the ``res_tready`` input (17.7 of setup) and the tile write from a station to a cluster (12.4 of hold).
+No bus has a feedthrough, since no top-level signal passes through a partition. The worst stage slack of each bus comes from flat timing of the routed levels, with both levels' extracted parasitics (runs/r19), in ``func``: setup at SS, then hold at FF, in ps. SRAM paths rest on typical-only models. Every stage meets its timing. The least margins are the tile stream's inputs (9.8 of setup) and the tile write from the west column to a station (15.0 of hold).
 
 .. list-table::
    :header-rows: 1
@@ -870,27 +870,27 @@ No bus has a feedthrough, since no top-level signal passes through a partition. 
      - 181 per station
      - Distributor, station 1 or 2, cluster input register
      - M4 in the channel, M6 over the channel-side edges
-     - tile write: 116.7 (station to west column, the credit) and 12.4 (station to cluster); register bus: 505.0 and 28.4 (both west column to station)
+     - tile write: 73.6 (station to west column, the credit) and 15.0 (west column to station); register bus: 508.1 and 24.4 (both west column to station)
    * - Results, credits, status, sync levels
      - 43 per cluster in, 5 per cluster out
      - Cluster flop, station register, west column
      - M4 and M6
-     - results 193.3 (station to collector) and 22.5 (credit, station to cluster); status 166.1 (station to the APB block's input register) and 53.3; sync 321.6 and 20.0
+     - results 170.0 (station to west column) and 24.9 (cluster to station); status 148.9 (station to the APB block's input register) and 18.6 (cluster to station); sync 315.1 (station to west column) and 24.8 (west column to station)
    * - Result stream
      - 71
      - Collector register, output slice at the east end
      - M4 and M6 along the channel
-     - 110.9 (collector to slice) and 91.9 (output ports); the ``res_tready`` input keeps 17.7 of setup
+     - 101.7 (collector to slice) and 95.4 (output ports); the ``res_tready`` input keeps 81.1 of setup and 22.4 of hold
    * - Chain links
      - 64 per link
      - None, register to register in one cycle
      - M4 across the vertical channels, M5 down the east strip for the turnaround
-     - 455.2 and 87.3
+     - 459.9 and 103.2
    * - Fabric bus
      - 289
      - West column stage, middle channel stage
      - M6 over the top row, down to the repeaters and flops in the vertical channels
-     - 267.2 (input ports) and 71.4 (input ports); between the stages 629.6 and 55.3
+     - 223.9 (output ports) and 45.7 (input ports); between the stages 650.4 and 48.8
 
 The fabric bus belongs to the fabric and has no backpressure. Its flops have no reset. A core reset alone drops no beat, and ``fab_out_valid`` is known two cycles after ``fab_in_valid`` is. The first stage sits in the west column beside the pins and the second in the middle vertical channel, which splits the 599 um crossing into two hops of about 295 um, each with its repeaters in the vertical channels. Three stages are allowed, and the spare one is kept for the flat run's findings.
 

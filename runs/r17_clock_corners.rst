@@ -39,7 +39,7 @@ Cause 2: the clusters' registers were clocked 52 ps after the top's
 
 In flat timing the port budgets count from the mean arrival of all 43,782 registers, 40,112 of them inside the clusters, while the top alone counts from its own 3,646. The clusters' registers arrived 52.6 ps after the top's at SS and 52.2 ps at FF, so the budget reference moved by 47.9 ps and ``scan_out[4]`` lost 42.8 ps. At SS the 52.6 ps came from three places:
 
-- 22.4 ps of insertion delay. The trunk took the middle of the view's min and max clock tree paths (202.1 ps), while the registers' mean behind the pin is 224.5 ps with the pin's real 40 ps clock slew.
+- 22.4 ps of insertion delay. The trunk took the middle of the view's min and max clock tree paths (202.1 ps), while the registers' mean behind the pin is 224.5 ps in flat timing, where the pin sees a 40 ps clock slew.
 - 14.0 ps of comparison. The trunk read the late arrival at the top's registers, which carries the whole 5% derate, against the underated insertion delay, while ``at_mean_arrival`` counts midway between early and late.
 - 16.1 ps left after routing. The trunk balances on placement estimates.
 

@@ -20,7 +20,7 @@ Every endpoint below +25 ps is a clock gate's test enable fed from the ``scan_en
                 0.0136   slack (MET)
 
 - The cluster's SDC leaves ``scan_en`` free in ``func`` and gives it 60% of the period (750 ps), which is the top's 40% at its pin plus about 250 ps of wire across the top (specification, Partition port budgets).
-- Inside the cluster the enable fans out to about 100 clock gates through a root, branch and leaf tree of about 260 ps. The clock gate's check is against its own clock pin, which sits about 125 ps ahead of the registers' mean arrival, and the gate's setup is 72 ps.
+- Inside the cluster the enable fans out to 138 clock gates through a root, branch and leaf tree of about 260 ps. The clock gate's check is against its own clock pin, which sits about 100 ps ahead of the registers' mean arrival, and the gate's setup is 72 ps.
 - At the top, ``scan_en`` is held at 0 in ``func``, so in flat timing this path does not exist. The margin is a budget, not a functional path.
 - Next fix: the enable changes only between shift and capture cycles, which run on the 100 MHz test clock, so a capture mode of its own at that period, in place of the ``func`` budget, would time it where it switches. That is a constraint change at both levels and was not made.
 
@@ -41,7 +41,7 @@ The 13 endpoints below +50 ps all start at one configuration register and end at
       0.0699    1.8942   clock reconvergence pessimism
                 0.0286   slack (MET)
 
-- The data path is 1,128 ps: the register's own clock-to-output of 114 ps into 9.3 fF, an INVx1, a chain of four buffers that fans the mode out to the 130 lane-pick registers (about 300 ps), and eight levels of lane-pick logic.
+- The data path is 1,128 ps: the register's own clock-to-output of 114 ps into 9.3 fF, an INVx1, a chain of buffers that fans the mode out to the 132 lane-pick register bits (about 300 ps), and ten cells of lane-pick logic (525 ps).
 - Launch and capture share the west column's tap, but the capture register's leaf arrives 97 ps earlier, of which 70 ps returns as reconvergence pessimism. The skew costs the path about 27 ps.
 - ``collect_mode`` changes only through an APB write between kernels, but the RTL gives it no multicycle relation, and none is claimed.
 - Next fix, in the flow: a larger setup margin for the top's repair (``SETUP_MARGIN`` is 10 ps), so that the resizer upsizes the mode register and splits its buffer chain. In the RTL: a registered copy of the mode inside the collector, which moves the fan-out into a cycle of its own. The RTL is frozen, so that would need this record as its reason.
