@@ -21,7 +21,7 @@ Verdicts
 
 ``signoff/pending`` is empty. ``runs/signoff.csv`` was written by this run.
 
-The cluster repeated run r15 exactly: its placed database and its final netlist are byte for byte the same, and so are its sign-off figures. Global placement and detailed routing are deterministic at the flow's thread counts, and the cluster's RTL and scripts have not changed since r15's placement.
+The cluster repeated run r15 exactly: its placed database and its final netlist are byte for byte the same, and so are its sign-off figures. At the flow's fixed thread counts, global placement and detailed routing gave the same results again (the detailed router's violation counts matched r15's at every iteration), and the cluster's RTL and scripts have not changed since r15's placement.
 
 Stage times
 -----------

@@ -75,4 +75,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLO
 
 `build/` holds everything that is built. Each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores (runs/r19): the cluster to GDS in 80 minutes (47 of them detailed routing on 12 threads), its views in 4 minutes, the top to GDS in 68 minutes (46 of detailed routing). The cluster's whole `signoff` run took 24 minutes at `-j 5` beside the top's build, and the top's 46 minutes at `-j 10`, most of it `drc`. The whole `make -j 3 signoff` took 3 h 19 min from the empty folder.
 
-CI (`.ci/run`, which calls `make -j 5 check`) took 23 min 50 s from a clean clone on this machine at commit 835af97, against the requirements' aim of 20 minutes and 37 minutes when last measured before that. The floor is the cluster's global placement, 15 to 17 minutes on one busy thread: at 12 threads it took 17 min 10 s, as long as at 4, so more threads cannot shorten it. Synthesis comes before it and scan stitching and the early runs after it, each a few minutes, while the bench, coverage and mutant runs of both levels (`signoff -j 4` each) and the own scripts' self-tests run beside it. The liberty views for the top's early run skip the derated checks (runs/r17), which keeps that step as short as before.
+CI (`.ci/run`, which calls `make -j 5 check`) took 20 min 41 s from a clean clone on an otherwise idle machine at commit 7443073, and 23 min 50 s at 835af97 beside a cluster build, against the requirements' aim of 20 minutes and 37 minutes when measured before these changes. The floor is the cluster's global placement, 15 to 17 minutes on one busy thread: at 12 threads it took 17 min 10 s, as long as at 4, so more threads cannot shorten it. Synthesis comes before it and scan stitching and the early runs after it, each a few minutes, while the bench, coverage and mutant runs of both levels (`signoff -j 4` each) and the own scripts' self-tests run beside it. The liberty views for the top's early run skip the derated checks (runs/r17), which keeps that step as short as before.
