@@ -46,7 +46,24 @@ The 13 endpoints below +50 ps all start at one configuration register and end at
 - ``collect_mode`` changes only through an APB write between kernels, but the RTL gives it no multicycle relation, and none is claimed.
 - Next fix, in the flow: a larger setup margin for the top's repair (``SETUP_MARGIN`` is 10 ps), so that the resizer upsizes the mode register and splits its buffer chain. In the RTL: a registered copy of the mode inside the collector, which moves the fan-out into a cycle of its own. The RTL is frozen, so that would need this record as its reason.
 
+In run r19
+----------
+
+The cluster is unchanged. At the top, the two-corner trunk of record r17 raised the clock latency at SS from 656 ps to 762 ps, and the ``collect_mode`` paths moved to +38.5 ps. The worst path is now the ``tile_tvalid`` input into the tile slice's ``ready`` register at +31.1 ps::
+
+      0.5600    1.3697 v input external delay
+      0.0303    1.4023 v hold19154/Y (BUFx2_ASAP7_75t_R)
+      0.0282    1.4305 v hold19148/Y (BUFx2_ASAP7_75t_R)
+      0.0552    1.4856 v input13628/Y (BUFx2_ASAP7_75t_R)
+      0.0709    1.5566 v hold19149/Y (BUFx2_ASAP7_75t_R)
+      ...       1.8675 ^ u_tile_slice/ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+                0.0311   slack (MET)
+
+- Three hold buffers on the input take 130 ps. The input's minimum delay of 0 counts from the mean register, and with 762 ps of latency under 5% derates the reference's early arrival lies about 50 ps before the capture's late one (scaled from this path's 809.7 ps late reference and 710.3 ps early capture), which hold repair pads.
+- The admission logic through the distributor takes the remaining 310 ps.
+- Next fix: a shorter latency, which the two-corner balance made longer, would return both the padding and the derate. The trunk's target is the latest group before any delay, so the latency is set by the farthest tap and the clusters' insertion.
+
 What was not done
 -----------------
 
-No fix above was built or timed. The figures are those of run r15 and will move with every rebuild.
+No fix above was built or timed. The figures are those of runs r15 and r19 and will move with every rebuild.
