@@ -3,6 +3,7 @@ export TMPDIR := /tmp
 
 include flow/Makefile.cluster
 include flow/Makefile.top
+include flow/Makefile.handoff
 
 # Checks that signoff runs side by side: CI's partial runs share the machine with
 # the cluster's placement, and a whole run of the top is mostly its drc.
@@ -12,7 +13,7 @@ SIGNOFF_CORES_TOP ?= 10
 CLUSTER_TOML := signoff/pea_cluster.toml
 
 .PHONY: check model-test function-cluster function-top early-cluster early-top signoff signoff-cluster signoff-top \
-        own-scripts own-script-tests latency-count slvt-share util-channels scan-shift reset-sim flat-timing clean
+        own-scripts own-script-tests latency-count slvt-share util-channels scan-shift reset-sim flat-timing handoff clean
 
 # CONTINUOUS INTEGRATION
 check: model-test own-script-tests function-top function-cluster cluster early-cluster early-top
@@ -98,6 +99,13 @@ reset-sim: $(FINAL_NETLISTS)
 flat-timing: $(FINAL_NETLISTS) $(TOP_BUILD)/final.spef $(CLUSTER_BUILD)/final.spef
 	$(call own_script,flat_timing,FLAT_JOBS=2 scripts/flat_timing/run $(OWN)/flat_timing)
 
+# INTEGRATION NOTES
+# The pin and clock tables of doc/integration.rst, from the final databases. The
+# tables name the run that built them: make block-facts FACTS_RUN=r21
+block-facts: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.spef $(VIEW_FILES)
+	@test -n "$(FACTS_RUN)" || { echo "block-facts: name the run, for example FACTS_RUN=r21"; exit 1; }
+	scripts/block_facts/run $(TOP_BUILD)/final.odb $(CLUSTER_BUILD)/final.odb build/block_facts --doc doc --run $(FACTS_RUN)
+
 # SELF-TESTS OF THE OWN SCRIPTS
 # Each script must fail on its bad input in tests/cases.
 define expect_fail
@@ -117,6 +125,8 @@ own-script-tests:
 	scripts/scan_shift/selftest
 	scripts/reset_sim/selftest
 	$(call expect_fail,bump_sources,python3 scripts/bump_sources.py --check tests/cases/bump_sources_bad/pea_top.toml)
+	$(call expect_fail,handoff_check,scripts/handoff_check/run tests/cases/handoff_bad/views \
+	  tests/cases/handoff_bad/report.json --views timing --modes func --out $(OWN)/handoff_check_selftest)
 	python3 scripts/bump_sources.py --check signoff/pea_top.toml
 
 clean:

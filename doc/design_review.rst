@@ -1,11 +1,11 @@
 Mendong-PEA design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets and reported only faults that they could show with a failing case. The plan was then fixed. R1 to R12 come from that review.
+R1 to R12 are faults of the plan found before design work, from the requirements and the plan alone. Concrete cases were worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards) and its budgets recomputed, and a fault is listed only with a failing case that shows it. The plan was then fixed.
 
-A second review of the fixed plan added R13 to R16. Its cases were found by reading the plan and the requirements, and nothing was run for it.
+R13 to R16 were found afterwards in the fixed plan, again from the plan and the requirements alone, and nothing was run to find them.
 
-The last column names the testbench run (``+test=`` name) or the run record in ``runs/`` that covers each fix. Runs marked passed passed on the RTL at ``RF_DEPTH`` 4 (see the runs table for the commit). Gate-level runs, the four-state reset simulation, clock trees and flat timing have not been run, and are marked as such.
+The last column names the testbench run (``+test=`` name) or the run record in ``runs/`` that covers each fix. Runs marked passed passed on the RTL at ``RF_DEPTH`` 4 (see the runs table for the commit). Rows written before the layouts existed name what covered them then. The four-state reset simulation, the clock trees and flat timing have since passed on the routed levels of run r20.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ The last column names the testbench run (``+test=`` name) or the run record in `
      - A core reset alone cleared the fabric pipe's valid flops. Beats in flight and beats arriving during the reset were lost, on a bus that has no backpressure and is not ours to reset
      - serious
      - The fabric pipe has no reset. Its valid output is known two cycles after ``fab_in_valid`` is
-     - Fabric monitor in every run, ``core_reset`` (passed). Four-state reset simulation (not written yet)
+     - Fabric monitor in every run, ``core_reset`` (passed). Four-state reset simulation on the final netlists (passed, runs/r20)
    * - R3
      - With ``res_tready`` held low the result FIFOs and collector credits fill, and an APB read of a counter or a cluster register waits behind the results for ever. In reduce mode a halted cluster blocks it in the same way
      - serious
@@ -35,7 +35,7 @@ The last column names the testbench run (``+test=`` name) or the run record in `
      - A clock gate that is closed during reset, or holds an unknown enable at power-up, leaves its registers stale or unknown under a synchronous reset. A stale bank-full flag after ``rst_n`` alone caused a false swap, a third credit and an overwritten bank
      - serious
      - Every clock gate opens while reset is asserted. The core reset lasts at least four cycles at the clusters
-     - ``core_reset`` mid-tile with credits counted (passed). Four-state reset simulation (not written yet)
+     - ``core_reset`` mid-tile with credits counted (passed). Four-state reset simulation on the final netlists (passed, runs/r20)
    * - R5
      - A program beat for a running cluster meets a fetch at the single-port instruction SRAM. Either the fetch returns the old word or the write is lost, and the loop runs a mix of old and new bundles
      - serious
@@ -97,7 +97,7 @@ The last column names the testbench run (``+test=`` name) or the run record in `
      - No hardware fix. The distributor serves the stream in order and would need to buffer whole tiles to reorder it. The tile port carries an ordering rule instead, tile n to every member before tile n+1 to any, and the testbench's stream checker asserts it
      - Stream checker in every run, ``skew`` (passed)
 
-The first review found these parts of the plan sound:
+The cases behind R1 to R12 showed no fault in these parts of the plan:
 
 - The broadcast path of three register stages, equal in all clusters
 - The chain links and the R180 row turnaround, all register to register in one cycle over about 12 um

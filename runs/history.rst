@@ -1,0 +1,36 @@
+Project history
+===============
+
+These notes keep the account of how the design reached sign-off, which the README no longer carries. Each run named here has its own record in this folder and its row in the runs table.
+
+Closure
+-------
+
+- The first pass of both levels to GDS and whole ``signoff`` runs gave SIGNOFF PASS at both levels in run r15, with the top's port skew at FF 1 ps inside its limit and flat hold at +3.7 ps.
+- The top's clock trunk was then balanced at SS and FF together on the clusters' mean register arrival, and the cluster's timing views were given its derates in their setup and hold values (runs/r17). That took the top's port skew at FF from 61.5 ps to 34.5 ps against 62.5 ps, and flat hold from +3.7 ps to +12.2 ps, which is the cluster's own worst path.
+- The worst setup paths of both levels and their next fixes are in runs/r18. The cluster's +13.6 ps path is the ``scan_en`` budget into the clock gates' test enables, and the top's is the ``tile_tvalid`` input, which carries about 130 ps of hold padding.
+- Run r19 built both levels from an empty build folder and gave SIGNOFF PASS at both levels with every own script passing. The cluster repeated r15 byte for byte.
+- The thinnest margins after r19 are the top's own hold at FF (+5.4 ps on the ``res_tready`` input) and flat setup on the tile inputs (+9.8 ps). Both come from routing, which moved the trunk away from its balance on placement estimates: the clusters end up about 22 ps after the top's mean register arrival, the result slice 32 ps after it at FF, and the west column 9 to 13 ps before it. No repair runs after routing.
+
+Planned size
+------------
+
+The cluster was first estimated at 28,000 cells and the top at 12,000. Trial synthesis gave about 65,000 and 18,000 at ``RF_DEPTH`` 4 (runs/r01). The MACs (about 20,000 cells), the one-cycle histogram and the operand selection dominate, not the register file. Other ABC mappings gave 61,298 to 73,829 cells (runs/r16). The specification's section Planned size carries the corrected figures.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit f7abd1b. Three changes followed, each with its reason from a report (runs/r13, r14):
+
+- The status strobes pass a register at the APB block before the counters (-40.6 ps into the counters).
+- The tile admission reads no destination at the pins (-26.0 ps, and -83.7 ps in flat timing).
+- A tile's credits leave the counts one cycle after its first beat, because the path from ``tile_tuser`` into the credit registers had become the worst.
+
+The RTL is frozen again at commit 827d884, and the bench of d4c100e catches the one mutant that survived on it. From there on an RTL change needs a reason from a report, a review document or a failing test, named in its commit and in this folder.
+
+Build and CI times
+------------------
+
+- From an empty build folder on 15 cores (run r19): the cluster to GDS in 80 minutes (47 of them detailed routing on 12 threads), its views in 4 minutes, the top to GDS in 68 minutes (46 of detailed routing). The cluster's whole ``signoff`` run took 24 minutes at ``-j 5`` beside the top's build, and the top's 46 minutes at ``-j 10``, most of it ``drc``. The whole ``make -j 3 signoff`` took 3 h 19 min.
+- CI (``.ci/run``, which calls ``make -j 5 check``) took 20 min 41 s from a clean clone on an otherwise idle machine at commit 7443073, and 23 min 50 s at 835af97 beside a cluster build. The floor is the cluster's global placement, 15 to 17 minutes on one thread: at 12 threads it took 17 min 10 s, as long as at 4.
+- The liberty views for the top's early run skip the derated checks (runs/r17), which keeps that step short.
