@@ -484,6 +484,105 @@ Budgets are the external delay on each side of the port, counted from the mean c
      - 40% of the period
      - 4.0 ns
 
+The outside of every top-level port belongs to the chip, so flat timing of the routed levels measures only our side of it (record "Flat timing of run r20"). Our side of an input counts from the port, so the driving cell's delay stays outside, and our side of an output ends at the port with its load. Both count from the mean clock arrival at the top's registers, taken late at SS and early at FF as the SDC's reference pin is. At setup our side has the period less the 35 ps uncertainty and the outside budget. At hold an input may need at most the 0 ps minimum delay, and an output must hold for at least the 10 ps hold uncertainty.
+
+.. list-table:: Our side of the top-level ports in ``func``, run r20 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget at SS
+     - Used at SS
+     - Margin at SS
+     - Budget at FF
+     - Used at FF
+     - Margin at FF
+   * - ``tile_*`` inputs
+     - 655
+     - 624.5
+     - +30.5
+     - 0
+     - -29.3
+     - +29.3
+   * - ``tile_tready``
+     - 655
+     - 271.1
+     - +383.9
+     - 10
+     - 95.6
+     - +85.6
+   * - ``res_tready``
+     - 590
+     - 488.2
+     - +101.8
+     - 0
+     - -8.9
+     - +8.9
+   * - ``res_*`` outputs
+     - 590
+     - 410.5
+     - +179.5
+     - 10
+     - 118.9
+     - +108.9
+   * - ``fab_in_*``
+     - 715
+     - 436.8
+     - +278.2
+     - 0
+     - -32.1
+     - +32.1
+   * - ``fab_out_*``
+     - 715
+     - 511.8
+     - +203.2
+     - 10
+     - 153.0
+     - +143.0
+   * - APB inputs
+     - 2,715
+     - 256.5
+     - +2,458.5
+     - 0
+     - -23.5
+     - +23.5
+   * - APB outputs, ``irq``
+     - 2,715
+     - 299.2
+     - +2,415.8
+     - 10
+     - 70.2
+     - +60.2
+   * - ``scan_mode``, ``scan_en``, ``scan_in[4:0]``
+     - 715
+     - 417.7
+     - +297.3
+     - 0
+     - -34.8
+     - +34.8
+   * - ``scan_out[4:0]``
+     - 715
+     - 427.9
+     - +287.1
+     - 10
+     - 58.2
+     - +48.2
+   * - ``scan_in[5]``
+     - 2,965
+     - 153.8
+     - +2,811.2
+     - 0
+     - -29.0
+     - +29.0
+   * - ``scan_out[5]``
+     - 2,965
+     - 181.2
+     - +2,783.8
+     - 10
+     - 75.1
+     - +65.1
+
+Every port keeps its budget. The tightest is the tile inputs' setup, +30.5 ps on our side, against +9.8 ps of slack on the same path (``tile_tvalid`` into ``u_tile_slice/ready``). The difference is where the input delay starts. In the flat session the SDC's reference pin is chosen among all registers, and the clusters' registers, which are most of them, arrive 20.5 ps after the top's at SS (late arrivals). At FF the least margin is +8.9 ps, on ``res_tready``. The figures for ``shift`` are in the record.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -631,6 +730,115 @@ Hold is checked at FF with a 15 ps balance error, and at SS with 30 ps:
      - 0
 
 Every output carries 15 fF, the 78 um of M4 to a station and its input pin. Inputs, ``clk`` included, are driven by a BUFx4_ASAP7_75t_R. The session that writes the cluster's timing views leaves the drivers out, because a driver on ``clk`` would be folded into every arc of the views.
+
+Flat timing of the routed levels shows what each side of a cluster port uses (record "Flat timing of run r20"). A path crosses the partition edge at the first leaf pin inside the cluster on an input and at the last leaf pin inside it on an output, so the wire between that pin and the edge counts as outside. Both sides count from the mean clock arrival at the registers of the cluster instance that owns the port, late at SS and early at FF as the SDC's reference pin is taken. At setup the two sides and the slack share the 1,215 ps. At hold the driving side must give at least the split and the receiving side may need at most the split, which is 30 ps on an input and 65 ps on an output (the 10 ps hold uncertainty included). The clock reconvergence credit of a path stays with the side that captures it. Each side's figure is its least margin over the worst path to each endpoint of the group, in all eight clusters. No path here starts or ends at an SRAM.
+
+.. list-table:: Cluster ports at setup, SS, ``func``, run r20 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Outside budget
+     - Outside used
+     - Margin
+     - Inside budget
+     - Inside used
+     - Margin
+   * - Station inputs
+     - 665
+     - 309.4
+     - +355.6
+     - 550
+     - 320.2
+     - +229.8
+   * - Station outputs
+     - 590
+     - 212.6
+     - +377.4
+     - 625
+     - 311.3
+     - +313.7
+   * - ``chain_prev_in``, ``chain_next_in``
+     - 665
+     - 331.6
+     - +333.4
+     - 550
+     - 446.5
+     - +103.5
+   * - ``chain_prev_out``, ``chain_next_out``
+     - 590
+     - 456.2
+     - +133.8
+     - 625
+     - 318.9
+     - +306.1
+   * - ``scan_in``
+     - 735
+     - 683.1
+     - +51.9
+     - 480
+     - 309.9
+     - +170.1
+   * - ``scan_out``
+     - 650
+     - 667.1
+     - -17.1
+     - 565
+     - 339.2
+     - +225.8
+
+.. list-table:: Cluster ports at hold, FF, ``func``, run r20 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Split
+     - Outside
+     - Margin
+     - Inside
+     - Margin
+   * - Station inputs
+     - 30
+     - gives 54.7
+     - +24.7
+     - needs 31.9
+     - -1.9
+   * - Station outputs
+     - 65
+     - needs 61.6
+     - +3.4
+     - gives 72.0
+     - +7.0
+   * - ``chain_prev_in``, ``chain_next_in``
+     - 30
+     - gives 75.4
+     - +45.4
+     - needs -27.5
+     - +57.5
+   * - ``chain_prev_out``, ``chain_next_out``
+     - 65
+     - needs -10.4
+     - +75.4
+     - gives 91.4
+     - +26.4
+   * - ``scan_in``
+     - 30
+     - gives 66.0
+     - +36.0
+     - needs 28.7
+     - +1.3
+   * - ``scan_out``
+     - 65
+     - needs 1.7
+     - +63.3
+     - gives 82.2
+     - +17.2
+
+``scan_en`` has no timed path in either mode, because case analysis holds it. Every path keeps positive slack, and three sides run over their budget:
+
+- The outside of ``scan_out`` takes 667.1 ps of its 650 at setup. The last cluster's ``scan_out`` drives the top's ``scan_out[3:0]`` pins, whose output delay is the top's 40% of the period rather than a neighbour's ``scan_in`` budget. The path keeps +307.7 ps, and in ``shift``, where the scan ports carry data, the outside keeps +868.4 ps.
+- The inside of the station inputs needs 31.9 ps at hold against 30, in cluster 0. Its outside gives 54.7 ps, and the group's worst path keeps +39.8 ps.
+- In ``shift`` the inside of the station outputs gives 61.4 ps at hold against 65 (-3.6), with +13.9 ps left outside and +18.6 ps on the group's worst path.
+
+The chain inputs' inside is the largest share taken at setup, 446.5 of 550 ps, through the operand select into the R-stage register.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -856,7 +1064,9 @@ Layers
 Bus plan
 --------
 
-No bus has a feedthrough, since no top-level signal passes through a partition. The worst stage slack of each bus comes from flat timing of the routed levels, with both levels' extracted parasitics (runs/r19), in ``func``: setup at SS, then hold at FF, in ps. SRAM paths rest on typical-only models. Every stage meets its timing. The least margins are the tile stream's inputs (9.8 of setup) and the tile write from the west column to a station (15.0 of hold).
+The plan below is read from the routed levels of run r20 by the flat timing script (record "Flat timing of run r20"). Worst stage slacks come from flat timing with both levels' extracted parasitics, setup at SS and hold at FF, in ``func``, and the scan links in ``shift``, the mode in which they carry data. No stage of a bus starts or ends at an SRAM. Layers give each layer's share of the routed length of the bus's top-level nets, read from the routed top. Repeaters count the buffers and inverters that the flow inserted on those nets between the bus's stage registers, with its hold buffers given apart. Buffers and inverters that synthesis left inside the units, such as the inverters beside flops that have only an inverted output, are counted in the record.
+
+No bus needs a feedthrough, because no top-level signal passes through a partition, and flat timing checks this in two ways. Every net on a cluster output, followed through its repeaters, ends at the top's own cells or ports, or at the facing chain or scan input of the neighbour (888 cluster outputs traced). No timed path passes through an input and an output of one cluster.
 
 .. list-table::
    :header-rows: 1
@@ -865,39 +1075,99 @@ No bus has a feedthrough, since no top-level signal passes through a partition. 
      - Width
      - Stations or stages
      - Layers
-     - Worst stage slack
-   * - Tile write and register bus
-     - 181 per station
-     - Distributor, station 1 or 2, cluster input register
-     - M4 in the channel, M6 over the channel-side edges
-     - tile write: 73.6 (station to west column, the credit) and 15.0 (west column to station); register bus: 508.1 and 24.4 (both west column to station)
+     - Repeaters
+     - Feedthroughs
+     - Worst stage setup (ps)
+     - Worst stage hold (ps)
+   * - Tile stream
+     - 135 in, ``tile_tready`` out
+     - Tile input slice and distributor in the west column
+     - M3 33%, M4 25%, M5 21%, M2 10% of 6.2 mm
+     - 136 and 498 hold buffers
+     - None
+     - +9.8 (input ports)
+     - +42.9 (input ports)
+   * - Tile write and register bus, station 1
+     - 188 station registers
+     - Distributor, station 1, cluster input register of clusters 0, 1, 6 and 7
+     - M6 44%, M7 16%, M4 15%, M2 14% of 123.7 mm
+     - 358
+     - None
+     - +613.1 (station to clusters)
+     - +15.0 (west column to station)
+   * - Tile write and register bus, station 2
+     - 188 station registers
+     - Distributor, station 2, cluster input register of clusters 2 to 5
+     - M6 41%, M4 26%, M2 17%, M7 7% of 158.5 mm
+     - 358
+     - None
+     - +492.4 (west column to station)
+     - +39.8 (station to clusters)
    * - Results, credits, status, sync levels
-     - 43 per cluster in, 5 per cluster out
-     - Cluster flop, station register, west column
-     - M4 and M6
-     - results 170.0 (station to west column) and 24.9 (cluster to station); status 148.9 (station to the APB block's input register) and 18.6 (cluster to station); sync 315.1 (station to west column) and 24.8 (west column to station)
+     - 43 out and 3 in per cluster
+     - Cluster flop, station register, west column, and the reverse for ``rs_credit``, ``sync_go`` and ``sync_hold``
+     - M6 42%, M2 22%, M4 15%, M7 12% of 198.3 mm
+     - 23
+     - None
+     - +73.6 (station 2 to west column, ``tw_credit``)
+     - +18.6 (cluster to station 1, status)
    * - Result stream
-     - 71
+     - 70 out, ``res_tready`` in
      - Collector register, output slice at the east end
-     - M4 and M6 along the channel
-     - 101.7 (collector to slice) and 95.4 (output ports); the ``res_tready`` input keeps 81.1 of setup and 22.4 of hold
+     - M6 61%, M4 12%, M7 12%, M2 10% of 57.8 mm
+     - 72 and 3 hold buffers
+     - None
+     - +81.1 (``res_tready``)
+     - +22.4 (``res_tready``)
    * - Chain links
-     - 64 per link
+     - 32 each way per link
      - None, register to register in one cycle
-     - M4 across the vertical channels, M5 down the east strip for the turnaround
-     - 459.9 and 103.2
+     - M4 73%, M7 12%, M5 11% of 6.3 mm
+     - 0
+     - None
+     - +459.9 (clusters 6 to 7), turnaround +507.1
+     - +103.2, turnaround +156.7
    * - Fabric bus
      - 289
      - West column stage, middle channel stage
-     - M6 over the top row, down to the repeaters and flops in the vertical channels
-     - 223.9 (output ports) and 45.7 (input ports); between the stages 650.4 and 48.8
+     - M6 75%, M7 9%, M2 7% of 241.4 mm
+     - 1,457 and 1,150 hold buffers
+     - None
+     - +223.9 (output ports)
+     - +45.7 (input ports)
+   * - APB and ``irq``
+     - 47 in, 35 out
+     - APB block at the west pins, two-flop synchronizers between ``pclk`` and ``clk``
+     - M3 36%, M5 25%, M4 23%, M2 8% of 1.4 mm
+     - 79 and 43 hold buffers
+     - None
+     - +1,002.1 (``clk`` to ``pclk`` crossing, 1,250 ps bound)
+     - +23.5 (input ports)
+   * - Scan links, in ``shift``
+     - 4 per cluster link, top chains 4 and 5
+     - None between clusters, last scan flop to the next cluster's first
+     - M6 38%, M3 18%, M2 17%, M7 11% of 15.0 mm
+     - 178 and 10 hold buffers
+     - None
+     - +5,530.9 (``scan_in[5:4]``), cluster to cluster +9,224.5
+     - +29.0 (``scan_in[5:4]``), cluster to cluster +111.9
+   * - Reset distribution
+     - 1 per station
+     - Synchronizer and stretch in the west column, station register, cluster input register
+     - M6 41%, M2 18%, M3 16%, M7 10%, M4 10% of 3.0 mm
+     - 9
+     - None
+     - +322.0 (stretch to the top's own registers)
+     - +22.2 (stretch to the top's own registers)
 
-The fabric bus belongs to the fabric and has no backpressure. Its flops have no reset. A core reset alone drops no beat, and ``fab_out_valid`` is known two cycles after ``fab_in_valid`` is. The first stage sits in the west column beside the pins and the second in the middle vertical channel, which splits the 599 um crossing into two hops of about 295 um, each with its repeaters in the vertical channels. Three stages are allowed, and the spare one is kept for the flat run's findings.
+Every stage meets its timing. The least setup margin is on the tile inputs, whose budget counts from the clusters' later mean in flat timing (see Top-level port budgets). The least hold margin is the tile write from the west column to station 1, +15.0 ps. The fabric bus carries the most, 1,457 inserted buffers and inverters, its port buffers among them, and 1,150 hold buffers behind its input pins.
+
+The fabric bus belongs to the fabric and has no backpressure. Its flops have no reset. A core reset alone drops no beat, and ``fab_out_valid`` is known two cycles after ``fab_in_valid`` is. The first stage sits in the west column beside the pins and the second in the middle vertical channel, which splits the crossing of the die into two hops of about 360 um, each with its repeaters in the vertical channels. Three stages are allowed, and the spare one is kept for the flat run's findings.
 
 Verification
 ------------
 
-The reference model in ``model/`` is written from the interface note before the RTL. It executes bundles for a group of clusters with the chain, rejects illegal bundles, and predicts every result word per cluster, every reduced word and every register read. The self-checking testbench ``pea_tb`` is written from the same note by someone other than the RTL's author, and tests the clusters in place in ``pea_top``. A stream checker at the tile port asserts the SIMD ordering rule in every run.
+The reference model in ``model/`` is written from the interface note before the RTL. It executes bundles for a group of clusters with the chain, rejects illegal bundles, and predicts every result word per cluster, every reduced word and every register read. The self-checking testbench ``pea_tb`` is written from the same note. It imports the model's package and its own but none of the RTL's, and it reaches the design only through the ports of ``pea_top``, so it tests the clusters in place. A stream checker at the tile port asserts the SIMD ordering rule in every run.
 
 .. list-table::
    :header-rows: 1
@@ -906,26 +1176,26 @@ The reference model in ``model/`` is written from the interface note before the 
      - What it checks
    * - ``workload``
      - Sustained broadcast kernel with chain exchange and histograms. Prints ``FIGURE refill_cycles`` (at most 256) and ``FIGURE issue_permille`` (1,000 for the lowest cluster) and gives the activity for power
-   * - ``reset_core``
+   * - ``core_reset``
      - ``rst_n`` alone mid-tile, mid-access and with fabric traffic. Credits, ``apb_pslverr``, every fabric beat in order, an access in the first ``pclk`` cycle after the release
-   * - ``reset_apb``
+   * - ``apb_reset``
      - ``presetn`` alone mid-access, a write handed to the core completes, an access in the first cycle after the release
    * - ``short_reset``
-     - A four-cycle core reset during an APB access. ``apb_pready`` returns with ``apb_pslverr``
+     - A core reset of the shortest kind during a waiting APB read and a waiting write, then the first swap with its credits counted. ``apb_pready`` returns with ``apb_pslverr``
    * - ``backpressure``
      - Long ``res_tready`` low with APB reads of counters and cluster registers, group hold
    * - ``skew``
      - Per-cluster tiles with skewed arrival in a group with chain exchange
-   * - ``first_swap``
-     - Tiles waiting in both banks at the first ``WAIT`` after reset, credits counted
-   * - ``progload``
+   * - ``prog_running``
      - Program beats to a running cluster, ``ERROR`` and ``irq``, kernel result unchanged
-   * - ``start_order``
+   * - ``late_start``
      - Program, three tiles, then ``START``, and a ``START`` during back-to-back broadcasts
    * - ``mask``
      - Masked PEs, stores written whatever the mask
-   * - ``isa``
-     - Every operation in both lane modes, illegal bundles, loops, specifiers at and above ``RF_DEPTH``
+   * - ``illegal``
+     - Legal and illegal bundles in every cluster, with ``CAUSE``, ``CTRL``, ``ERROR`` and ``irq`` against the model
+   * - ``rf_depth``
+     - A kernel on every register specifier up to ``RF_DEPTH`` in all clusters
    * - ``collect``
      - Pass-mode interleaving under group hold, sum and max modes, ``COLLECT`` changed with words waiting
 
