@@ -96,8 +96,8 @@ reset-sim: $(FINAL_NETLISTS)
 	$(call own_script,reset_sim,scripts/reset_sim/run $^)
 
 # Both levels flat with their extracted parasitics, two sessions at a time
-flat-timing: $(FINAL_NETLISTS) $(TOP_BUILD)/final.spef $(CLUSTER_BUILD)/final.spef
-	$(call own_script,flat_timing,FLAT_JOBS=2 scripts/flat_timing/run $(OWN)/flat_timing)
+flat-timing: $(FINAL_NETLISTS) $(TOP_BUILD)/final.spef $(CLUSTER_BUILD)/final.spef $(HANDOFF_SEQ)
+	$(call own_script,flat_timing,FLAT_JOBS=2 FLAT_SEQ_DIR=$(HANDOFF_KIT) scripts/flat_timing/run $(OWN)/flat_timing)
 
 # INTEGRATION NOTES
 # The pin and clock tables of doc/integration.rst, from the final databases. The
