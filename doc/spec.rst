@@ -834,9 +834,9 @@ Flat timing of the routed levels shows what each side of a cluster port uses (re
 
 ``scan_en`` has no timed path in either mode, because case analysis holds it. Every path keeps positive slack, and three sides run over their budget:
 
-- The outside of ``scan_out`` takes 667.1 ps of its 650 at setup. The last cluster's ``scan_out`` drives the top's ``scan_out[3:0]`` pins, whose output delay is the top's 40% of the period rather than a neighbour's ``scan_in`` budget. The path keeps +307.7 ps, and in ``shift``, where the scan ports carry data, the outside keeps +868.4 ps.
+- The outside of ``scan_out`` takes 667.1 ps of its 650 at setup. The last cluster's ``scan_out`` drives the top's ``scan_out[3:0]`` pins, whose output delay is the top's 40% of the period rather than a neighbour's ``scan_in`` budget. The path keeps +307.7 ps, and in ``shift``, where the scan ports carry data, the outside keeps +857.9 ps.
 - The inside of the station inputs needs 31.9 ps at hold against 30, in cluster 0. Its outside gives 54.7 ps, and the group's worst path keeps +39.8 ps.
-- In ``shift`` the inside of the station outputs gives 61.4 ps at hold against 65 (-3.6), with +13.9 ps left outside and +18.6 ps on the group's worst path.
+- In ``shift`` the inside of the station inputs needs the same 31.9 ps at hold, on the same path, with 24.7 ps to spare outside.
 
 The chain inputs' inside is the largest share taken at setup, 446.5 of 550 ps, through the operand select into the R-stage register.
 
@@ -1149,8 +1149,8 @@ No bus needs a feedthrough, because no top-level signal passes through a partiti
      - M6 38%, M3 18%, M2 17%, M7 11% of 15.0 mm
      - 178 and 10 hold buffers
      - None
-     - +5,530.9 (``scan_in[5:4]``), cluster to cluster +9,224.5
-     - +29.0 (``scan_in[5:4]``), cluster to cluster +111.9
+     - +5,526.6 (``scan_in[5:4]``), cluster to cluster +9,224.5
+     - +29.0 (``scan_in[5:4]``), cluster to cluster +89.8
    * - Reset distribution
      - 1 per station
      - Synchronizer and stretch in the west column, station register, cluster input register
@@ -1219,4 +1219,6 @@ Sign-off is the installed ``signoff`` command with ``signoff/pea_cluster.toml`` 
    * - Floorplan rules
      - Macro positions and orientations, keep-outs, pin sides, chain adjacency, chain order and routing layers as in Floorplan
    * - Flat timing
-     - Both levels with their extracted parasitics, both modes, setup at SS and hold at FF, no negative slack. It also writes the worst slack per bus stage for the bus plan
+     - Both levels with their extracted parasitics, both modes, setup at SS and hold at FF, no negative slack. It also writes each port group's budget use on both sides and the bus plan's stages, layers, repeaters and worst slacks
+   * - Hand-off views (``make handoff``)
+     - Every view reads back, and the top's netlist with the cluster's Liberty, the SPEF and the written SDC gives sign-off's setup and hold slacks within 2 ps at SS and FF in both modes, as does the cluster's netlist with its own views

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, hold is at the corner named, and SRAM paths rest on typical-only Liberty (estimates). Placed timing uses ideal clocks; later stages use the propagated clock. Overflow is from global routing, where it was run. Records of the runs that decided something are beside this table.
+One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, hold is at the corner named, and SRAM paths rest on typical-only Liberty (estimates). Placed timing uses ideal clocks; later stages use the propagated clock. Overflow is from global routing, where it was run. Records of the runs that decided something are beside this table, and ``history.rst`` gives the account of how the design reached sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +402,47 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r19_clean_signoff.rst``
+   * - Release run: cluster from an empty build folder, ``--release``
+     - a26534b
+     - cluster
+     - sign-off: SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 66,311 cells, 54.42%
+     - ``r20_release.rst``
+   * - Release run: top on those views, ``--release``
+     - a26534b
+     - top
+     - sign-off: SIGNOFF PASS
+     - +0.031
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0
+     - 29,233 cells, IR 1.67%
+     - ``r20_release.rst``
+   * - Hand-off views and their check on the r20 databases
+     - f050c2f
+     - both
+     - hand-off: check passes
+     - +0.031
+     - 
+     - +0.005 (FF)
+     - 
+     - 
+     - 30 views, 16 slacks within 0.00 ps of sign-off
+     - ``r20_release.rst``
+   * - Flat timing with budget use and bus plan on the r20 levels
+     - 4bcb3a6
+     - both
+     - flat timing: pass
+     - +0.010
+     - 0
+     - +0.012 (FF)
+     - 
+     - 
+     - 
+     - ``r20_flat_timing.rst``
