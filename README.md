@@ -50,7 +50,7 @@ Open, none of which fails a check:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It rests on run r20 (runs/r20): `make -j 3 signoff RECORD=--release` from an empty build folder at commit a26534b, whose design inputs are those of the release commit, and `make handoff` on the same databases.
+Release 1.0 is commit da80221, tagged `v1.0`, whose `make handoff` manifest names it. It rests on run r20 (runs/r20): `make -j 3 signoff RECORD=--release` from an empty build folder at commit a26534b, whose design inputs are those of the release commit, and `make handoff` on the same databases.
 
 `make handoff` writes into `build/handoff/`, with `manifest.csv` naming each file's level, kind, corner or mode, and commit:
 
