@@ -28,14 +28,13 @@ if {[llength $srams]} {
 
 # TEST MODE
 if {$mode eq "shift"} {
-    # Held at 1 in shift, where it keeps both reset synchronizers' outputs inactive so that their flops shift like any other.
+    # Held at 1 in shift, where it keeps the reset synchronizers' outputs inactive so that their flops shift like any other.
     set_case_analysis 1 [get_ports scan_mode]
-    # Held at 1 in shift, so that every scan flop takes its scan input and the SRAM chip enables stay off.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free here and timed from its input delay below, because it switches in this mode, between shift and capture.
 } else {
     # Tied low in functional use, so the reset synchronizers' bypass, which reaches the port gating at both edges of the die, carries no functional path.
     set_case_analysis 0 [get_ports scan_mode]
-    # Tied low in functional use. It reaches every scan flop of the top and of all eight clusters, across the whole die, and changes only between modes.
+    # Tied low in functional use, where it never switches. Its transition to every scan flop and clock gate is timed in shift.
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -24,8 +24,8 @@ module pea_apb_regs (
   output logic             request_read,
   output logic [5:0]       request_addr,
   output logic [31:0]      request_wdata,
-  output logic [7:0]       group_write,
-  output logic [7:0]       group_members,
+  output logic [7:0]       start_sel,
+  output logic             start_halt,
 
   // CLUSTER READ RESPONSE
   input  logic             read_valid,
@@ -105,9 +105,9 @@ module pea_apb_regs (
   assign request_sel   = !request_valid ? 8'd0 : window ? window_sel : cmd_wdata[7:0];
   assign request_wdata = window ? cmd_wdata : {30'd0, write_halt, write_start};
 
-  // A START records its named set as the group of each member, a window START a group of one
-  assign group_write   = write_start ? cmd_wdata[7:0] : window_start ? window_sel : 8'd0;
-  assign group_members = write_start ? cmd_wdata[7:0] : window_sel;
+  // CTRL.START from the START register or a window, for the group record
+  assign start_sel  = write_start ? cmd_wdata[7:0] : window_start ? window_sel : 8'd0;
+  assign start_halt = window_start & cmd_wdata[1];
 
   // COMPLETION
   // Local accesses answer one cycle after the command, from two registered terms whose sum is the read value

@@ -4,30 +4,76 @@ module pea_group_sync (
   input  logic       rst_n,
   input  logic [7:0] sync_full,
   input  logic [7:0] sync_req,
-  input  logic [7:0] group_write,     // clusters whose group is recorded this cycle
-  input  logic [7:0] group_members,
+  input  logic [7:0] start_sel,       // clusters sent CTRL.START this cycle
+  input  logic       start_halt,      // CTRL.HALT in the same write
+  input  logic [7:0] busy,            // sts_busy as it reaches the west column
   output logic [7:0] sync_go,
   output logic [7:0] sync_hold
 );
 
-  logic [7:0][7:0] group;
-  logic [7:0][7:0] group_next;
+  // A START reaches the clusters three cycles after it is sent here, and a cluster's
+  // sts_busy from that cycle returns two cycles later, so the echo of each START is
+  // read in its fifth cycle in the pipe.
+  localparam int ECHO = 5;
+
+  logic [7:0][7:0]    group;
+  logic [ECHO:1][7:0] sent;           // named clusters, one stage a cycle
+  logic [ECHO:1]      sent_halt;
+  logic [ECHO:2][7:0] frozen;         // clusters held while the START is decided
+  logic [7:0]         reach;
+  logic [7:0]         in_flight;
+  logic [7:0]         freeze_new;
+  logic [7:0]         freeze;
+  logic [7:0]         taken;
+
+  // START PIPE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent      <= '0;
+      sent_halt <= '0;
+      frozen    <= '0;
+    end else begin
+      sent      <= {sent[ECHO-1:1], start_sel};
+      sent_halt <= {sent_halt[ECHO-1:1], start_halt};
+      frozen    <= {frozen[ECHO-1:2], freeze_new};
+    end
+  end
+
+  // HOLD WHILE UNDECIDED
+  // Until the echo is read, a named cluster may or may not have taken the START. The
+  // named clusters and every member of their groups are held, with no swap, so that
+  // each group stalls as one whichever way the START went. A START that meets one
+  // still being decided also holds the clusters held for that one.
+  always_comb begin
+    reach = sent[1];
+    for (int c = 0; c < 8; c++) begin
+      if (sent[1][c]) begin
+        reach |= group[c];
+      end
+    end
+  end
+
+  assign in_flight  = frozen[2] | frozen[3] | frozen[4] | frozen[5];
+  assign freeze_new = |(reach & in_flight) ? reach | in_flight : reach;
+  assign freeze     = freeze_new | in_flight;
+
+  // GROUP RECORD
+  // A cluster takes a START unless it was running when the START arrived, and always
+  // with HALT in the same write. The clusters that take it form its group.
+  assign taken = sent[ECHO] & (sent_halt[ECHO] ? 8'hFF : ~busy);
 
   for (genvar c = 0; c < 8; c++) begin : g_group
-    // The new mask is used at once, so it reaches the clusters in the same cycle as the START
-    assign group_next[c] = group_write[c] ? group_members : group[c];
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         group[c] <= 8'(1 << c);
-      end else begin
-        group[c] <= group_next[c];
+      end else if (taken[c]) begin
+        group[c] <= taken;
       end
     end
 
     always_ff @(posedge clk) begin
-      sync_go[c]   <= &(sync_full | ~group_next[c]);
-      sync_hold[c] <= |(sync_req & group_next[c]);
+      sync_go[c]   <= !freeze[c] & &(sync_full | ~group[c]);
+      sync_hold[c] <= freeze[c] | |(sync_req & group[c]);
     end
   end
 

@@ -90,8 +90,8 @@ module pea_top (
   logic         request_read;
   logic [5:0]   request_addr;
   logic [31:0]  request_wdata;
-  logic [7:0]   group_write;
-  logic [7:0]   group_members;
+  logic [7:0]   start_sel;
+  logic         start_halt;
   logic         cfg_valid;
   logic [7:0]   cfg_sel;
   logic         cfg_read;
@@ -275,8 +275,9 @@ module pea_top (
     .rst_n         (core_rst_n),
     .sync_full     (west_sync_full),
     .sync_req      (west_sync_req),
-    .group_write   (group_write),
-    .group_members (group_members),
+    .start_sel     (start_sel),
+    .start_halt    (start_halt),
+    .busy          (west_sts_busy),
     .sync_go       (sync_go),
     .sync_hold     (sync_hold)
   );
@@ -360,8 +361,8 @@ module pea_top (
     .request_read       (request_read),
     .request_addr       (request_addr),
     .request_wdata      (request_wdata),
-    .group_write        (group_write),
-    .group_members      (group_members),
+    .start_sel          (start_sel),
+    .start_halt         (start_halt),
     .read_valid         (read_valid),
     .read_data          (read_data),
     .sts_busy           (west_sts_busy),
