@@ -150,7 +150,7 @@ Top level
 - **Tile distributor.** Holds a two-bit credit count per cluster (2 after reset), starts a tile when every addressed cluster has a credit and then takes one from each. The credits leave the counts in the cycle after the tile's first beat, from its registered destination mask, so no input pin reaches the counts (while one did, the path from ``tile_tuser`` missed setup by 58 ps in the flow's report on the routed top of runs/r14), and admission in the cycle of the take allows for them. A broadcast latches ``ENABLE`` at its first beat. Once started, a tile moves at one beat per cycle, and ``tw_row`` counts beats modulo 256. It treats a cluster as running from the cycle it sends ``CTRL.START`` until ``sts_halted`` returns, and drops program beats for running clusters with ``ERROR.PROG_RUNNING``. It also drives the register bus (``cfg_*``) for the APB block, records the group of each started cluster and computes ``sync_go`` and ``sync_hold``.
 - **Broadcast stations.** Two register stations in the horizontal channel, one serving clusters 0, 1, 6 and 7 and one serving 2, 3, 4 and 5. Every signal between the west column and a cluster passes one station register, in both directions. Toward the clusters these are the tile write, the register bus, ``rs_credit``, ``sync_go``, ``sync_hold`` and the core reset. Toward the west column they are the results, ``tw_credit``, the status strobes and the sync levels.
 - **Result collector.** Keeps a two-word slot per cluster, matching its credits, and a one-word response slot that is always free because the APB block has one read outstanding. In pass mode it takes one word at a time, round robin over the clusters with a word, and never waits for a last flag. In the reduce modes it waits for a word from every cluster of ``COLLECT[15:8]``, adds them as signed 32-bit numbers into 64 bits or takes their signed maximum, registers the result and tags it ``res_tid`` 8.
-- **Result output slice.** A two-entry skid buffer at the east end of the horizontal channel registers ``res_*`` at the east pins, so ``res_tready`` is registered there.
+- **Result output slice.** A buffer at the east end of the horizontal channel registers ``res_*`` at the east pins, so ``res_tready`` is registered there. It holds four beats and lowers its ready at two, because the collector registers the ready once more before it sends.
 - **Fabric pipe.** Two register stages for ``fab_*`` (see Bus plan). It has no reset.
 - **APB register block.** APB3 on ``pclk``. The registers and the three counters per cluster live in the core domain, and each access crosses by a four-phase handshake (see below). The status strobes ``sts_issue`` and ``sts_stall`` arrive from the stations across the die and pass one register in the block before the counters' increment (the path without it missed setup by 41 ps, runs/r13), so a counter takes a strobe one cycle after it arrives.
 - **Reset synchronizers and stretch.** See Reset.
@@ -199,11 +199,12 @@ While the pclk copy of the flag is set, an access completes at once with ``apb_p
 Reset
 ~~~~~
 
-- ``rst_n`` has a two-flop synchronizer on ``clk`` that asserts asynchronously and releases synchronously. A stretch counter behind it holds the core reset for at least four cycles however short the pin pulse is.
+- ``rst_n`` has a two-flop synchronizer on ``clk`` in the west column that asserts asynchronously and releases synchronously. A stretch counter behind it holds the core reset for at least four cycles however short the pin pulse is.
+- A second ``rst_n`` synchronizer beside the result output slice gates ``res_tvalid``, so that the gating stays at the east pins. Two synchronizers are safe, because the stretched reset holds the slice empty for at least four cycles after the west synchronizer releases.
 - The stretched reset leaves a register, passes a station register and the cluster's input register. All clusters enter and leave reset in the same cycle. Clusters reset synchronously, and every clock gate opens while its reset is asserted to let gated registers see the reset.
 - The top's own core logic takes the stretched reset through a register that matches the station, so the top and the clusters leave reset together, and ``tile_tready`` rises within four cycles of the release at the clusters.
 - ``presetn`` has its own synchronizer on ``pclk``.
-- ``scan_mode`` holds both synchronizers' outputs inactive.
+- ``scan_mode`` holds the outputs of all three synchronizers inactive.
 - The fabric pipe, the held APB address, data and read data, and the stations' data flops have no reset.
 
 Clocks and modes
@@ -232,7 +233,7 @@ Clocks and modes
      - APB side of the register block
 
 - The clocks are asynchronous. Crossings between them and paths from the reset inputs are bounded by a 1.25 ns maximum delay, each with a written reason, and none is a false path.
-- Setup is timed at SS 0.63 V 100 C with maximum RC, hold at FF 0.77 V 0 C with minimum RC, in both modes, with 5% OCV (late 1.05, early 0.95).
+- Setup is timed at SS 0.63 V 100 C and hold at FF 0.77 V 0 C, in both modes, with 5% OCV (late 1.05, early 0.95). Both corners read the one nominal extraction of the kit.
 - In ``shift``, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Clock gates (``pea_clock_gate`` around the kit's ICG cell) take ``scan_en`` on their test enable. Each cluster has four chains, which the top joins in chain order onto ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has one ``clk`` chain (4) and one ``pclk`` chain (5).
 
 Fixed latencies
