@@ -149,7 +149,7 @@ Fabric bus
 APB
 ~~~
 
-APB3 with wait states. Each access takes at least four ``pclk`` cycles, since it crosses into the core domain by a four-phase handshake. ``apb_pslverr`` is set for an unmapped address, and for every access made while the core domain is in reset or has not yet come out of it. Such an access completes without reaching a register. An access that the core had already acknowledged when a core reset asserted may complete without ``apb_pslverr``. Its write took effect before the reset and is undone by it. No access is ever carried out after the reset that met it. Reads of write-only registers return 0.
+APB3 with wait states. Each access takes at least four ``pclk`` cycles, since it crosses into the core domain by a four-phase handshake. At the rated clocks an access outside resets takes at most eight ``pclk`` cycles (40 ns) from the start of its setup phase. That is a cluster register read that starts as soon as the previous access has completed. ``apb_pslverr`` is set for an unmapped address, and for every access made while the core domain is in reset or has not yet come out of it. Such an access completes without reaching a register. An access that the core had already acknowledged when a core reset asserted may complete without ``apb_pslverr``. Its write took effect before the reset and is undone by it. No access is ever carried out after the reset that met it. Reads of write-only registers return 0.
 
 Top register map
 ----------------
@@ -237,14 +237,14 @@ Every other offset is unmapped. Counters are 32 bits and wrap. ``ACTIVE`` equals
 
 ``START`` sends one register-bus write of ``CTRL.START`` to every named cluster in the same cycle, and records the named set as the group of each of them. A write of ``CTRL.START`` through a cluster window makes a group of that cluster alone. ``HALT`` sends ``CTRL.HALT`` to every named cluster in the same cycle.
 
-In the reduce modes the collector waits until every cluster named in ``COLLECT[15:8]`` has a word, takes one word from each, and sends one beat with ``res_tid`` 8. Sum mode adds the words as signed 32-bit numbers into a 64-bit sum. Max mode takes the signed maximum, sign-extended to 64 bits. A histogram is reduced bin by bin in sum mode, because every cluster sends its bins in the same order. ``res_tlast`` of a reduced word is the last flag of the word from the lowest-numbered cluster in the set. Clusters outside the set pass through as in pass mode. Changing ``COLLECT`` while words are waiting is allowed, and the new mode applies from the next word that the collector picks.
+In the reduce modes the collector waits until every cluster named in ``COLLECT[15:8]`` has a word, takes one word from each, and sends one beat with ``res_tid`` 8. With no cluster named, no reduced beat is sent. Sum mode adds the words as signed 32-bit numbers into a 64-bit sum. Max mode takes the signed maximum, sign-extended to 64 bits. A histogram is reduced bin by bin in sum mode, because every cluster sends its bins in the same order. ``res_tlast`` of a reduced word is the last flag of the word from the lowest-numbered cluster in the set. Clusters outside the set pass through as in pass mode. Changing ``COLLECT`` while words are waiting is allowed, and the new mode applies from the next word that the collector picks. Up to six beats that the collector picked before the change can still leave after it.
 
 ``irq`` is ``|(ERROR & IRQ_ENABLE)``, registered in the core domain and carried into ``pclk`` by a two-flop synchronizer and a register, so it follows the core state by one ``clk`` cycle and two to three ``pclk`` cycles.
 
 Cluster register map
 --------------------
 
-Cluster registers are reached through the top's cluster window. The register bus never waits behind a tile. A read returns on the cluster's result port through a one-entry response register that bypasses the result FIFO and its credits.
+Cluster registers are reached through the top's cluster window. The register bus never waits behind a tile. A read on ``cfg_*`` returns on ``rs_*`` three cycles later, through a one-entry response register that bypasses the result FIFO and its credits.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ Cluster registers are reached through the top's cluster window. The register bus
    * - 1
      - ``PC``
      - RO
-     - [7:0] address of the bundle in the decode stage
+     - [7:0] address of the bundle in the decode stage, which is the ``HALT`` or illegal bundle after the cluster has stopped on one
    * - 2
      - ``ADDR``
      - RO
@@ -268,11 +268,11 @@ Cluster registers are reached through the top's cluster window. The register bus
    * - 3
      - ``BANKS``
      - RO
-     - [0] bank 0 full, [1] bank 1 full, [2] a bank is active, [3] active bank, [4] next bank to fill, [5] next bank to take
+     - [0] bank 0 full, [1] bank 1 full, [2] a bank is active, [3] active bank, [4] next bank to fill, [5] next bank to take. A bank reads full from its tile's last row until the ``WAIT`` that frees it
    * - 4 to 7
      - ``PARAM0`` to ``PARAM3``
      - RW
-     - [15:0] kernel parameter, read by the ALU's ``LDP``
+     - [15:0] kernel parameter, read by the ALU's ``LDP``, reset to 0
    * - 8
      - ``SUM``
      - RO
@@ -294,7 +294,7 @@ Cluster registers are reached through the top's cluster window. The register bus
      - RO
      - Histogram bins
 
-Other registers read 0 and ignore writes. ``START`` to a running cluster is ignored. It sets the program counter to 0 and clears ``CTRL.error`` and ``CAUSE``, and leaves the tile banks, the address register, the reduction registers and the parameters as they are. ``HALT`` stops issue at once. Bundles already issued complete, and the cluster reads as halted once they have. A write of ``PARAM`` while a kernel runs takes effect between two bundles, and which bundle first sees the new value is not defined, so kernels read parameters only while they are stable.
+Other registers read 0 and ignore writes. ``START`` to a running cluster is ignored. It sets the program counter to 0 and clears ``CTRL.error`` and ``CAUSE``, and leaves the tile banks, the address register, the reduction registers and the parameters as they are. A ``START`` that arrives while the cluster drains after a halt takes effect once it is halted. ``HALT`` stops issue from the cycle after the write is on ``cfg_*``, so at most one bundle issues once it has arrived. Bundles already issued complete, and the cluster reads as halted once they have. With ``START`` and ``HALT`` together, a halted cluster starts, and a running one halts and then starts from address 0. ``CLEAR_ERROR`` clears ``CTRL.error`` and ``CAUSE``. A write of ``PARAM`` while a kernel runs takes effect between two bundles, and which bundle first sees the new value is not defined, so kernels read parameters only while they are stable.
 
 A cluster in an SIMD group that is halted alone returns no credit, so the tile stream stops at its first tile that finds no credit. The other members go on swapping while their tiles arrive and the halted cluster's next bank is full, and then wait. Groups are halted together.
 
@@ -323,7 +323,7 @@ A bundle is 64 bits. The four slots and the sequencer field issue together, and 
      - 0 none, 1 load, 2 store, 3 illegal
    * - 48
      - ``ls_inc``
-     - Increment the address register after the access
+     - Increment the address register after the access, with a load or store only
    * - 47:44
      - ``ls_reg``
      - Load destination
@@ -367,7 +367,7 @@ A bundle is 64 bits. The four slots and the sequencer field issue together, and 
 Register file
 ~~~~~~~~~~~~~
 
-Each PE has ``RF_DEPTH`` registers of 16 bits (r0 upwards), with six read ports (``alu_ra``, ``alu_rb``, ``scb_ra``, ``scb_rb``, ``mac_ra``, ``mac_rb``) and three write ports (load, ALU, SCB). A specifier at or above ``RF_DEPTH`` reads zero and writes nothing. Every read of a bundle sees all writes of earlier bundles and none of its own. Two slots of one bundle that write the same specifier make the bundle illegal.
+Each PE has ``RF_DEPTH`` registers of 16 bits (r0 upwards), with six read ports (``alu_ra``, ``alu_rb``, ``scb_ra``, ``scb_rb``, ``mac_ra``, ``mac_rb``) and three write ports (load, ALU, SCB). Reset clears every register to 0. A specifier at or above ``RF_DEPTH`` reads zero and writes nothing. Every read of a bundle sees all writes of earlier bundles and none of its own. Two slots of one bundle that write the same specifier make the bundle illegal. This holds at or above ``RF_DEPTH`` too.
 
 r0 and r1 are the exchange pair. With ``alu_src`` 1 or 2 the ALU's first operand is entry ``alu_ra[0]`` of the previous or next PE's exchange pair, and ``alu_ra[3:1]`` must be 0. A neighbour read has no bypass: bundle m reads the neighbour's entry as written by its bundles up to m-3. The previous PE of PE 0 is PE 7 of the previous cluster in the chain, and the next PE of PE 7 is PE 0 of the next cluster. At the ends of the chain (before cluster 0, after cluster 7) the exchange pair reads zero. Across a link, bundle numbers count within the SIMD group, whose members start in the same cycle and stall together. A neighbour read across a link to a cluster outside the group returns that cluster's present register, which the model does not predict.
 
@@ -473,7 +473,7 @@ Shift, compare and bin
      - min(a >> (b mod 8), 7) per byte (each byte by its own byte of b), or min(a >> (b mod 16), 7) wide
    * - 7
      - ``MASK``
-     - no register write. The mask becomes 1 if the 16-bit a is not zero, else 0
+     - no register write (result 0 for the reduction). The mask becomes 1 if the 16-bit a is not zero, else 0
 
 MAC
 ~~~
@@ -567,7 +567,7 @@ Sequencer
      -
      - illegal
 
-A ``LOOP`` whose end address is not above its own address is illegal. When the bundle at a loop's end address has run, the loop jumps back to its first bundle until it has run count times. Loop 1 is tested first, so it is the inner loop where both end at the same address. A ``LOOP`` bundle inside a running body restarts that loop. Loops cost no cycle, and a body may be a single bundle. After address 255 the program counter wraps to 0.
+A ``LOOP`` whose end address is not above its own address is illegal. When the bundle at a loop's end address has run, the loop jumps back to its first bundle until it has run count times. ``LOOP`` takes its count when it issues, so a ``SETC`` in the running body applies to the next ``LOOP``. Loop 1 is tested first, so it is the inner loop where both end at the same address. A ``LOOP`` bundle inside a running body restarts that loop. Loops cost no cycle, and a body may be a single bundle. After address 255 the program counter wraps to 0.
 
 ``SUM``, ``MAX`` and the bins change in bundle order: ``SEND`` in bundle m sends the value after the reductions of bundles up to m-1. Reset gives the ``RCLR`` values.
 
@@ -713,7 +713,7 @@ Reset
    * - both
      - Both of the above
 
-After either reset ends, an access in the first ``pclk`` cycle is served normally (with ``apb_pslverr`` while the core is still in reset), and ``tile_tready`` rises within four ``clk`` cycles of the core reset's release at the clusters.
+After either reset ends, an access in the first ``pclk`` cycle is served normally, with ``apb_pslverr`` while the core is still in reset. Counted from the release of ``rst_n`` at the pin, ``tile_tready`` rises on the seventh rising ``clk`` edge, or on the ninth when a beat is already waiting. Accesses stop answering with ``apb_pslverr`` within ten ``clk`` cycles and two ``pclk`` cycles of that release, 22.5 ns at the rated clocks, and within one ``clk`` cycle more after a pulse shorter than one ``clk`` cycle.
 
 Scan
 ----

@@ -202,7 +202,7 @@ Reset
 - ``rst_n`` has a two-flop synchronizer on ``clk`` in the west column that asserts asynchronously and releases synchronously. A stretch counter behind it holds the core reset for at least four cycles however short the pin pulse is.
 - A second ``rst_n`` synchronizer beside the result output slice gates ``res_tvalid``, so that the gating stays at the east pins. Two synchronizers are safe, because the stretched reset holds the slice empty for at least four cycles after the west synchronizer releases.
 - The stretched reset leaves a register, passes a station register and the cluster's input register. All clusters enter and leave reset in the same cycle. Clusters reset synchronously, and every clock gate opens while its reset is asserted to let gated registers see the reset.
-- The top's own core logic takes the stretched reset through a register that matches the station, so the top and the clusters leave reset together, and ``tile_tready`` rises within four cycles of the release at the clusters.
+- The top's own core logic takes the stretched reset through a register that matches the station, so the top and the clusters leave reset together.
 - ``presetn`` has its own synchronizer on ``pclk``.
 - ``scan_mode`` holds the outputs of all three synchronizers inactive.
 - The fabric pipe, the held APB address, data and read data, and the stations' data flops have no reset.
