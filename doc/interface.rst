@@ -235,7 +235,7 @@ Top register map
 
 Every other offset is unmapped. Counters are 32 bits and wrap. ``ACTIVE`` equals ``ISSUE`` plus ``STALL`` for every cluster. A strobe that a cluster drives in a cycle is counted two ``clk`` cycles later, after one station register and one register in the APB block.
 
-``START`` sends one register-bus write of ``CTRL.START`` to every named cluster in the same cycle, and records the named set as the group of each of them. A write of ``CTRL.START`` through a cluster window makes a group of that cluster alone. ``HALT`` sends ``CTRL.HALT`` to every named cluster in the same cycle.
+``START`` sends one register-bus write of ``CTRL.START`` to every named cluster in the same cycle, and a write of ``CTRL.START`` through a cluster window sends one to that cluster alone. The named clusters that take the ``START`` form its group, and a cluster that ignores it, because it is running, keeps its group. The top learns which clusters took a ``START`` from their status five cycles after the write. Until then it holds the named clusters and the members of their groups in a group stall with no swap, for five cycles at the clusters, so that each group still stalls as one. ``HALT`` sends ``CTRL.HALT`` to every named cluster in the same cycle.
 
 In the reduce modes the collector waits until every cluster named in ``COLLECT[15:8]`` has a word, takes one word from each, and sends one beat with ``res_tid`` 8. With no cluster named, no reduced beat is sent. Sum mode adds the words as signed 32-bit numbers into a 64-bit sum. Max mode takes the signed maximum, sign-extended to 64 bits. A histogram is reduced bin by bin in sum mode, because every cluster sends its bins in the same order. ``res_tlast`` of a reduced word is the last flag of the word from the lowest-numbered cluster in the set. Clusters outside the set pass through as in pass mode. Changing ``COLLECT`` while words are waiting is allowed, and the new mode applies from the next word that the collector picks. Up to six beats that the collector picked before the change can still leave after it.
 
@@ -680,7 +680,7 @@ Requests that meet
    * - APB write of ``PARAM`` and a kernel reading it
      - Order free: the kernel sees the old or the new value at a bundle boundary
    * - APB ``START`` or ``HALT`` and a running kernel
-     - ``START`` to a running cluster is ignored. ``HALT`` wins over the kernel from the next bundle
+     - ``START`` to a running cluster is ignored, and its group stays as it was. ``HALT`` wins over the kernel from the next bundle
    * - Broadcast tile and per-cluster tiles competing for credits
      - Tiles start in stream order. A tile waits at the head of the stream until every addressed cluster has a credit, and the tiles behind it wait too
    * - Program load and a running cluster
