@@ -9,6 +9,7 @@ module pea_tb;
   localparam real PCLK_PERIOD = 5.0;
   localparam int  APB_LIMIT   = 200;    // pclk cycles before an access counts as hung
   localparam int  READY_LIMIT = 12;     // clk edges from the rst_n release to the first tile beat
+  localparam int  DRAIN_WORDS = 17;     // words that hold a group with res_tready low
 
   // CLOCKS AND RESETS
   // Inputs change on falling edges. Outputs are sampled at the probe, a tenth of a period before each
@@ -90,6 +91,7 @@ module pea_tb;
   // BENCH STATE
   pea_model   model;
   string      test_name = "";
+  string      bench_case = "";      // named in a failure message
   longint     cycle = 0;
   longint     pclk_cycle = 0;
   longint     watchdog_cycles = 20000;
@@ -137,7 +139,8 @@ module pea_tb;
 
   function automatic void fail(string reason);
     if (!bench_failed) begin
-      $display("BENCH FAIL %s at cycle %0d (%0.3f ns): %s", test_name, cycle, $realtime, reason);
+      $display("BENCH FAIL %s at cycle %0d (%0.3f ns): %s%s", test_name, cycle, $realtime,
+               (bench_case == "") ? "" : {bench_case, ": "}, reason);
     end
     bench_failed = 1'b1;
     $finish;
@@ -533,6 +536,7 @@ module pea_tb;
   function automatic void mirror_write(logic [11:0] addr, logic [31:0] data);
     int c;
     int r;
+    logic [7:0] taken;
     if (addr >= 12'h800) begin
       c = int'(addr[10:8]);
       r = int'(addr[7:2]);
@@ -542,10 +546,8 @@ module pea_tb;
       if (r == CL_CTRL && data[1]) begin
         model.halt(8'(1 << c));
       end
-      if (r == CL_CTRL && data[0]) begin
-        if (!model.running(c)) begin
-          error_flag_cleared[c] = 1'b0;
-        end
+      if (r == CL_CTRL && data[0] && !model.running(c)) begin
+        error_flag_cleared[c] = 1'b0;
         model.start(8'(1 << c));
       end
       if (r >= CL_PARAM0 && r < CL_PARAM0 + 4) begin
@@ -558,13 +560,17 @@ module pea_tb;
           enable_copy = data[7:0];
           model.set_enable(data[7:0]);
         end
+        // A START to a running cluster is ignored and leaves its group alone. The model records the
+        // named set for running clusters too, so it is given only the clusters that take the START.
         REG_START: begin
+          taken = '0;
           for (int k = 0; k < 8; k++) begin
             if (data[k] && !model.running(k)) begin
               error_flag_cleared[k] = 1'b0;
+              taken[k] = 1'b1;
             end
           end
-          model.start(data[7:0]);
+          model.start(taken);
         end
         REG_HALT:        model.halt(data[7:0]);
         REG_ERROR:       error_cleared = error_cleared | data[9:0];
@@ -1548,7 +1554,8 @@ module pea_tb;
     check_cluster(6, 1'b1);
   endtask
 
-  // A start that must pass a tile stalled for credits, and a start written during back-to-back broadcasts
+  // A start that must pass a tile stalled for credits, a start written during back-to-back broadcasts, then
+  // STARTs that meet a running cluster or one still draining after a HALT
   task automatic test_late_start();
     int unsigned active;
     int unsigned issue;
@@ -1609,6 +1616,128 @@ module pea_tb;
     check_cluster(1, 1'b0);
     check_cluster(6, 1'b1);
     reg_write(REG_ENABLE, 32'hFF);
+
+    start_running_case();
+    start_member_case();
+    start_draining_case();
+  endtask
+
+  // Cluster 6 runs alone when the START register names it with cluster 7. It must keep its group of one and
+  // swap at its WAIT, although cluster 7 never gets a tile.
+  task automatic start_running_case();
+    logic [31:0] data;
+    bit error;
+    bit lost;
+    int unsigned active;
+    int unsigned issue;
+    int unsigned stall;
+    bench_case = "case A, START naming a running cluster with an idle one";
+    ready_mode = READY_ALWAYS;
+    send_program(4'd6, pause_kernel(40, 1'b1));
+    send_program(4'd7, pause_kernel(4, 1'b0));
+    declare_group(8'h40);
+    declare_group(8'h80);
+    send_tile(4'd6, random_rows(8, 16'hFFFF));
+    wait_tiles(500);
+    reg_write(REG_COUNT_CLEAR, 32'hC0);
+    reg_write(cluster_addr(6, CL_CTRL), 32'h1);
+
+    // The model has already run cluster 6 to its halt, but the design is still in the NOPs when this write
+    // lands, so the model is told of cluster 7 alone
+    apb_access(1'b1, REG_START, 32'hC0, data, error, lost);
+    if (error || lost) begin
+      fail("write of START failed");
+    end
+    mirror_write(REG_START, 32'h80);
+    wait_status(8'h40, 1'b1, 120);
+    wait_status(8'h80, 1'b1, 200);
+    wait_results(300);
+    check_top_state();
+    read_counters(6, active, issue, stall);
+    read_counters(7, active, issue, stall);
+    check_cluster(6, 1'b1);
+    check_cluster(7, 1'b0);
+    bench_case = "";
+  endtask
+
+  // A window START to cluster 1 of the running group {1, 2} is ignored. The kernels read across their link
+  // in every block, so both must still swap and issue in step.
+  task automatic start_member_case();
+    bench_case = "case B, window START to a running member of a group";
+    ready_mode = READY_ALWAYS;
+    send_program(4'd1, link_kernel(6, SRC_NEXT));
+    send_program(4'd2, link_kernel(6, SRC_PREV));
+    wait_tiles(500);
+    declare_group(8'h06);
+    reg_write(REG_COUNT_CLEAR, 32'h06);
+    reg_write(REG_START, 32'h06);
+    wait_status(8'h06, 1'b0, 200);
+    reg_write(cluster_addr(1, CL_CTRL), 32'h1);
+    for (int n = 0; n < 6; n++) begin
+      send_tile(4'd1, random_rows(24, 16'hFFFF));
+      send_tile(4'd2, random_rows(24, 16'hFFFF));
+    end
+    wait_status(8'h06, 1'b1, 2000);
+    wait_results(500);
+    check_top_state();
+    check_group_counters(8'h06, 0);
+    check_cluster(1, 1'b1);
+    check_cluster(2, 1'b0);
+    bench_case = "";
+  endtask
+
+  // The group {3, 4} fills its result FIFOs with res_tready low, so the group stall freezes both pipelines,
+  // and HALT leaves them draining. A window START to cluster 3 meets the drain and must take effect once
+  // the cluster is halted, with a group of cluster 3 alone. Cluster 4 gets no tile, so a cluster 3 that
+  // still waits for it at the WAIT never finishes.
+  task automatic start_draining_case();
+    logic [31:0] data;
+    int unsigned active;
+    int unsigned issue;
+    int unsigned stall;
+    longint start;
+    bench_case = "case C, START to a cluster draining after a HALT";
+
+    // The model has no group stall, so the burst must end before the stall that it raises stops issue, and
+    // still leave more than 8 words in each FIFO
+    send_program(4'd3, drain_kernel(DRAIN_WORDS, 16));
+    send_program(4'd4, drain_kernel(DRAIN_WORDS, 16));
+    wait_tiles(500);
+    declare_group(8'h18);
+    ready_mode = READY_NEVER;
+    reg_write(REG_START, 32'h18);
+
+    // Fewer than 8 free entries raise the group stall
+    start = cycle;
+    forever begin
+      reg_read(cluster_addr(4, CL_FIFO), data);
+      if (data[4:0] > 5'd8) begin
+        break;
+      end
+      if (cycle - start > 500) begin
+        fail($sformatf("cluster 4 FIFO reads 0x%03h, too few words to hold the group", data));
+      end
+    end
+    reg_write(REG_HALT, 32'h18);
+    reg_write(REG_COUNT_CLEAR, 32'h18);
+    reg_expect(REG_STATUS, expected_status() & ~32'h1800, "STATUS with the group draining");
+    reg_write(cluster_addr(3, CL_CTRL), 32'h1);
+    reg_read(REG_STATUS, data);
+    if (data[3] || data[11]) begin
+      fail($sformatf("the START did not meet the drain, STATUS 0x%08h", data));
+    end
+
+    declare_group(8'h08);
+    send_tile(4'd3, random_rows(8, 16'hFFFF));
+    ready_mode = READY_ALWAYS;
+    wait_results(1000);
+    wait_status(8'h18, 1'b1, 200);
+    check_top_state();
+    read_counters(3, active, issue, stall);
+    read_counters(4, active, issue, stall);
+    check_cluster(3, 1'b1);
+    check_cluster(4, 1'b0);
+    bench_case = "";
   endtask
 
   // Masked PEs and stores, nested loops and a program counter that wraps to a WAIT, then lane compares and

@@ -1062,6 +1062,93 @@ package pea_tb_pkg;
     return k;
   endfunction
 
+  // A run of NOPs ending in a word with the last flag. With swap set, a first word comes before the NOPs
+  // and a WAIT after them.
+  function automatic kernel pause_kernel(int nops, bit swap);
+    kernel k = new("pause");
+    if (swap) begin
+      k.send(SEND_SUM);
+      k.put();
+    end
+    for (int n = 0; n < nops; n++) begin
+      k.put();
+    end
+    if (swap) begin
+      k.seq(SEQ_WAIT);
+      k.put();
+    end
+    k.send(SEND_SUM, 1'b1);
+    k.put();
+    k.seq(SEQ_HALT);
+    k.put();
+    return k;
+  endfunction
+
+  // One block of six bundles per tile, loading rows 4n to 4n+3 of tile n. Every ALU operand a is taken
+  // across the link to the partner cluster (src SRC_NEXT or SRC_PREV), and the last two reads see the
+  // partner's loads of the same block, so the words are right only while both clusters issue in step.
+  function automatic kernel link_kernel(int tiles, logic [1:0] src);
+    kernel k = new("link");
+    k.seq(SEQ_SETA, 0);
+    k.put();
+    k.seq(SEQ_RCLR);
+    k.put();
+    for (int n = 0; n < tiles; n++) begin
+      k.seq(SEQ_WAIT);
+      k.load(0);
+      k.put();
+      k.load(1);
+      k.alu(ALU_ADD, 2, 0, 0, src);
+      k.seq(SEQ_RSUM);
+      k.put();
+      k.load(0);
+      k.alu(ALU_SUB, 3, 1, 2, src);
+      k.seq(SEQ_RSUM);
+      k.put();
+      k.load(1);
+      k.alu(ALU_ABSDIFF, 2, 0, 3, src);
+      k.seq(SEQ_RSUM);
+      k.put();
+      k.alu(ALU_ADD, 3, 1, 2, src);
+      k.seq(SEQ_RSUM);
+      k.wide();
+      k.put();
+      k.send(SEND_SUM, n == tiles - 1);
+      k.put();
+    end
+    k.seq(SEQ_HALT);
+    k.put();
+    return k;
+  endfunction
+
+  // A burst of equal words, NOPs, then a WAIT and a last word. r2 grows by 5 at every start, so the words
+  // of a run that starts again from address 0 differ from those of the run before.
+  function automatic kernel drain_kernel(int words, int nops);
+    kernel k = new("drain");
+    k.seq(SEQ_RCLR);
+    k.ldi(1, 5);
+    k.wide();
+    k.put();
+    k.alu(ALU_ADD, 2, 2, 1);
+    k.seq(SEQ_RSUM);
+    k.wide();
+    k.put();
+    for (int n = 0; n < words; n++) begin
+      k.send(SEND_SUM);
+      k.put();
+    end
+    for (int n = 0; n < nops; n++) begin
+      k.put();
+    end
+    k.seq(SEQ_WAIT);
+    k.put();
+    k.send(SEND_SUM, 1'b1);
+    k.put();
+    k.seq(SEQ_HALT);
+    k.put();
+    return k;
+  endfunction
+
   // BUNDLE LEGALITY CASES
   // Cases 0 to 18 and 24 to 27 break a rule, the others come close to one and are legal.
   localparam int LEGALITY_CASES = 32;
