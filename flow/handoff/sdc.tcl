@@ -4,11 +4,15 @@ foreach lib $::env(LIBERTY) {
 read_db $::env(IN_DB)
 read_spef $::env(SPEF)
 
-set sdc [file normalize $::env(SDC)]
+# The committed SDC files of the mode, read in order
+set sdc_files [lmap path $::env(SDC) {file normalize $path}]
 set scratch [file tail $::env(OUT_SDC)].part
-set in [open $sdc]
-set sdc_lines [split [read $in] \n]
-close $in
+set sdc_lines [dict create]
+foreach path $sdc_files {
+  set in [open $path]
+  dict set sdc_lines $path [split [read $in] \n]
+  close $in
+}
 
 # Statements of a written SDC: continuation lines joined, spaces collapsed
 proc written_statements {path} {
@@ -27,10 +31,11 @@ proc written_statements {path} {
 
 # The comment lines right above a line of the committed SDC and the comment at
 # its end, without the capital section labels
-proc reason_at {line} {
+proc reason_at {path line} {
+  set lines [dict get $::sdc_lines $path]
   set reason {}
   for {set index [expr {$line - 2}]} {$index >= 0} {incr index -1} {
-    set text [string trim [lindex $::sdc_lines $index]]
+    set text [string trim [lindex $lines $index]]
     if {![string match "#*" $text]} {
       break
     }
@@ -38,7 +43,7 @@ proc reason_at {line} {
       set reason [linsert $reason 0 $text]
     }
   }
-  if {[regexp {;\s*(#.*)$} [lindex $::sdc_lines [expr {$line - 1}]] -> tail]} {
+  if {[regexp {;\s*(#.*)$} [lindex $lines [expr {$line - 1}]] -> tail]} {
     lappend reason $tail
   }
   return $reason
@@ -47,11 +52,11 @@ proc reason_at {line} {
 proc sdc_line {} {
   for {set level [info frame]} {$level > 0} {incr level -1} {
     set frame [info frame $level]
-    if {[dict get $frame type] eq "source" && [file normalize [dict get $frame file]] eq $::sdc} {
-      return [dict get $frame line]
+    if {[dict get $frame type] eq "source" && [file normalize [dict get $frame file]] in $::sdc_files} {
+      return [list [file normalize [dict get $frame file]] [dict get $frame line]]
     }
   }
-  utl::error FLW 61 "An exception was set outside $::sdc"
+  utl::error FLW 61 "An exception was set outside [join $::sdc_files {, }]"
 }
 
 # EXCEPTION REASONS
@@ -67,10 +72,10 @@ proc exception_enter {command op} {
   }
 }
 proc exception_leave {command code result op} {
-  set line [sdc_line]
-  set reason [reason_at $line]
+  lassign [sdc_line] path line
+  set reason [reason_at $path $line]
   if {![llength $reason]} {
-    utl::error FLW 62 "No reason above line $line of $::sdc: $command"
+    utl::error FLW 62 "No reason above line $line of $path: $command"
   }
   write_sdc -no_timestamp $::scratch
   set added 0
@@ -81,7 +86,7 @@ proc exception_leave {command code result op} {
     }
   }
   if {!$added} {
-    utl::error FLW 63 "Line $line of $::sdc wrote no statement: $command"
+    utl::error FLW 63 "Line $line of $path wrote no statement: $command"
   }
 }
 set exception_commands {set_case_analysis set_false_path set_max_delay set_min_delay set_multicycle_path
@@ -95,7 +100,9 @@ foreach command $exception_commands {
 # As sign-off reads them: parasitics first, a built tree, the clocks propagated
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::clock_tree_built 1
-source $sdc
+foreach path $sdc_files {
+  source $path
+}
 foreach command $exception_commands {
   trace remove execution $command enter exception_enter
   trace remove execution $command leave exception_leave
@@ -141,7 +148,7 @@ foreach statement [written_statements $scratch] {
   }
 }
 if {!$delays} {
-  utl::error FLW 68 "No port delay with a reference pin in $sdc"
+  utl::error FLW 68 "No port delay with a reference pin in [join $sdc_files {, }]"
 }
 
 # HEADER

@@ -147,6 +147,9 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 quiet_step read_sdc {not found|no valid objects|[Ee]rror} {
   read_sdc $::env(FLAT_SDC)
+  if {$mode eq "shift"} {
+    read_sdc $::env(FLAT_SHIFT_SDC)
+  }
 }
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
@@ -448,7 +451,8 @@ proc boundary {points direction} {
   return {}
 }
 
-set budget_paths 20000
+# In shift scan_en reaches every register of the eight clusters, about 42,000 endpoints in one group
+set budget_paths 100000
 set budget_table [open $out/budget.csv w]
 puts $budget_table [join {mode corner check level ports direction clock objects paths
   outside_budget_ps outside_used_ps outside_margin_ps inside_budget_ps inside_used_ps inside_margin_ps

@@ -1,0 +1,16 @@
+# Read after pea_top.sdc in shift only. The layout flow times func and never reads it.
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "shift"} {
+    error "pea_top_shift.sdc: read in mode shift only"
+}
+
+# SCAN ENABLE
+# scan_en reaches the registers of both clocks. Each register takes it from its own clock's mean arrival with the test ports' 40% of the period.
+source /opt/signoff/sdc.tcl
+set shift_pclk_period [get_property [get_clocks pclk] period]
+set_input_delay {*}[at_mean_arrival pclk] -max [expr {0.4 * $shift_pclk_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports scan_en]
+
+# The enable's delay from clk does not apply at the pclk registers, which time it from pclk, so that pair is no crossing and takes no crossing bound.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# Likewise its delay from pclk at the clk registers and the clusters, which time it from clk.
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
