@@ -13,7 +13,7 @@ SIGNOFF_CORES_TOP ?= 10
 CLUSTER_TOML := signoff/pea_cluster.toml
 
 .PHONY: check model-test function-cluster function-top early-cluster early-top signoff signoff-cluster signoff-top \
-        own-scripts own-script-tests latency-count slvt-share util-channels scan-shift reset-sim flat-timing handoff clean
+        own-scripts own-script-tests latency-count slvt-share util-channels scan-shift reset-sim flat-timing exception-use handoff clean
 
 # CONTINUOUS INTEGRATION
 check: model-test own-script-tests function-top function-cluster cluster early-cluster early-top
@@ -75,7 +75,7 @@ define own_script
 	set -o pipefail; $(2) 2>&1 | tee $(OWN)/$(1).log
 endef
 
-own-scripts: latency-count slvt-share util-channels scan-shift reset-sim flat-timing
+own-scripts: latency-count slvt-share util-channels scan-shift reset-sim flat-timing exception-use
 
 latency-count: $(FINAL_NETLISTS)
 	$(call own_script,latency_count,scripts/latency_count/run $^)
@@ -98,6 +98,12 @@ reset-sim: $(FINAL_NETLISTS)
 # Both levels flat with their extracted parasitics, two sessions at a time
 flat-timing: $(FINAL_NETLISTS) $(TOP_BUILD)/final.spef $(CLUSTER_BUILD)/final.spef $(HANDOFF_SEQ)
 	$(call own_script,flat_timing,FLAT_JOBS=2 FLAT_SEQ_DIR=$(HANDOFF_KIT) scripts/flat_timing/run $(OWN)/flat_timing)
+
+# Sign-off's check 'exceptions' finds no path under the two false paths of the shift
+# constraints. Each is timed here before and after it is applied on the routed top.
+exception-use: $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
+	$(call own_script,exception_use,scripts/exception_use/run pea_top $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+	  $(TOP_SDC) $(TOP_SHIFT_SDC) shift $(TOP_LIBERTY))
 
 # INTEGRATION NOTES
 # The pin and clock tables of doc/integration.rst, from the final databases. The
@@ -122,6 +128,9 @@ own-script-tests:
 	$(call expect_fail,util_channels,scripts/util_channels/run tests/cases/util_bad/util_bad.def \
 	  tests/cases/util_bad/util_bad.def)
 	tests/cases/flat_timing_bad/check $(CURDIR)/$(OWN)/flat_timing_selftest
+	$(call expect_fail,exception_use,scripts/exception_use/run pea_top \
+	  "tests/cases/flat_timing_bad/pea_top.v tests/cases/flat_timing_bad/pea_cluster.v" tests/cases/flat_timing_bad/pea_top.spef \
+	  tests/cases/flat_timing_bad/pea_top.sdc tests/cases/exception_use_bad/unused.sdc func $(call kit_liberty,SS,R))
 	scripts/scan_shift/selftest
 	scripts/reset_sim/selftest
 	$(call expect_fail,bump_sources,python3 scripts/bump_sources.py --check tests/cases/bump_sources_bad/pea_top.toml)
