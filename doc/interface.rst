@@ -718,4 +718,4 @@ After either reset ends, an access in the first ``pclk`` cycle is served normall
 Scan
 ----
 
-In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. ``scan_mode`` holds the reset synchronizers' outputs inactive, and ``scan_en`` opens every clock gate through its test enable. Each cluster has four chains, which the top joins in chain order, cluster 0 first, onto ``scan_in[3:0]`` and ``scan_out[3:0]``. ``scan_in[4]`` and ``scan_in[5]`` feed the top's own ``clk`` and ``pclk`` chains. The SRAM chip enables are held off while ``scan_en`` is high. Chains are inverted in places, because the library's scan flop has only an inverted output.
+In ``shift`` mode ``scan_mode`` is 1 and both clocks run at 100 MHz. ``scan_en`` is 1 while the chains shift and 0 in a capture cycle, and it may change 4 ns after either clock's edge at most. ``scan_mode`` holds the reset synchronizers' outputs inactive, and ``scan_en`` opens every clock gate through its test enable. Each cluster has four chains, which the top joins in chain order, cluster 0 first, onto ``scan_in[3:0]`` and ``scan_out[3:0]``. ``scan_in[4]`` and ``scan_in[5]`` feed the top's own ``clk`` and ``pclk`` chains. The SRAM chip enables are held off while ``scan_en`` is high. Chains are inverted in places, because the library's scan flop has only an inverted output.

@@ -202,7 +202,7 @@ Reset
 - ``rst_n`` has a two-flop synchronizer on ``clk`` in the west column that asserts asynchronously and releases synchronously. A stretch counter behind it holds the core reset for at least four cycles however short the pin pulse is.
 - A second ``rst_n`` synchronizer beside the result output slice gates ``res_tvalid``, so that the gating stays at the east pins. Two synchronizers are safe, because the stretched reset holds the slice empty for at least four cycles after the west synchronizer releases.
 - The stretched reset leaves a register, passes a station register and the cluster's input register. All clusters enter and leave reset in the same cycle. Clusters reset synchronously, and every clock gate opens while its reset is asserted to let gated registers see the reset.
-- The top's own core logic takes the stretched reset through a register that matches the station, so the top and the clusters leave reset together.
+- The top's own core logic takes the stretched reset through a register that matches the station, and the clusters' input registers leave reset one cycle after it, behind their own reset register.
 - ``presetn`` has its own synchronizer on ``pclk``.
 - ``scan_mode`` holds the outputs of all three synchronizers inactive.
 - The fabric pipe, the held APB address, data and read data, and the stations' data flops have no reset.
@@ -232,9 +232,9 @@ Clocks and modes
      - 35 ps, 10 ps
      - APB side of the register block
 
-- The clocks are asynchronous. Crossings between them and paths from the reset inputs are bounded by a 1.25 ns maximum delay, each with a written reason, and none is a false path.
+- The clocks are asynchronous. Crossings between them and paths from the reset inputs are bounded by a 1.25 ns maximum delay, each with a written reason. In ``shift``, ``scan_en`` has an input delay from each clock, and a false path cuts each delay at the other clock's registers, so that every register takes the enable from its own clock. Sign-off counts these cut paths as crossings without a bound.
 - Setup is timed at SS 0.63 V 100 C and hold at FF 0.77 V 0 C, in both modes, with 5% OCV (late 1.05, early 0.95). Both corners read the one nominal extraction of the kit.
-- In ``shift``, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Clock gates (``pea_clock_gate`` around the kit's ICG cell) take ``scan_en`` on their test enable. Each cluster has four chains, which the top joins in chain order onto ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has one ``clk`` chain (4) and one ``pclk`` chain (5).
+- In ``shift``, ``scan_mode`` is 1 and both clocks run at 100 MHz. ``scan_en`` is 1 while the chains shift and 0 in a capture cycle, so it is timed in this mode, from the mean clock arrival of each register that it reaches with the test ports' 40% of the period. Clock gates (``pea_clock_gate`` around the kit's ICG cell) take ``scan_en`` on their test enable. Each cluster has four chains, which the top joins in chain order onto ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has one ``clk`` chain (4) and one ``pclk`` chain (5).
 
 Fixed latencies
 ---------------
@@ -683,7 +683,7 @@ A chain link runs from the sender's exchange register through its output buffer 
 
 The ends add up to 1,255 ps for the chain links and 1,385 ps for the scan links, which meets both sums exactly.
 
-``scan_en`` has an input budget of 60% of the period (750 ps), which is the top's 40% at its pin plus about 250 ps of repeated wire across the top to the farthest cluster. In ``shift`` it is held at 1 and has no timed path.
+``scan_en`` has an input budget of 60% of the period (750 ps), which is the top's 40% at its pin plus about 250 ps of repeated wire across the top to the farthest cluster. The top's enable tree takes 945 ps from the pin to the farthest cluster pin at SS (flat timing of run r21), so the enable cannot switch within a functional cycle. It switches only in ``shift``, where it is timed with 6,000 ps outside the cluster at the 10 ns period and keeps +4,538 ps.
 
 Every budget is written as half the period plus a fixed offset (665 ps is half plus 40), so the same split holds in ``shift`` at 10 ns, and the ends of each link still add up.
 
@@ -833,11 +833,13 @@ Flat timing of the routed levels shows what each side of a cluster port uses (re
      - gives 82.2
      - +17.2
 
-``scan_en`` has no timed path in either mode, because case analysis holds it. Every path keeps positive slack, and three sides run over their budget:
+In run r20 every path keeps positive slack, and three sides run over their budget:
 
 - The outside of ``scan_out`` takes 667.1 ps of its 650 at setup. The last cluster's ``scan_out`` drives the top's ``scan_out[3:0]`` pins, whose output delay is the top's 40% of the period rather than a neighbour's ``scan_in`` budget. The path keeps +307.7 ps, and in ``shift``, where the scan ports carry data, the outside keeps +857.9 ps.
 - The inside of the station inputs needs 31.9 ps at hold against 30, in cluster 0. Its outside gives 54.7 ps, and the group's worst path keeps +39.8 ps.
 - In ``shift`` the inside of the station inputs needs the same 31.9 ps at hold, on the same path, with 24.7 ps to spare outside.
+
+In run r21 (record "Flat timing of run r21"), with the repaired group record and ``scan_en`` timed in ``shift``, every path keeps positive slack and six sides run over: ``scan_out`` outside at setup by 15.1 ps, the station inputs inside at hold by 1.0 ps and the station outputs outside at hold by 4.5 ps in both modes, and the inside of ``scan_en`` at hold in ``shift`` by 14.6 ps, where its outside gives 369.3 ps.
 
 The chain inputs' inside is the largest share taken at setup, 446.5 of 550 ps, through the operand select into the R-stage register.
 

@@ -34,3 +34,5 @@ Build and CI times
 - From an empty build folder on 15 cores (run r19): the cluster to GDS in 80 minutes (47 of them detailed routing on 12 threads), its views in 4 minutes, the top to GDS in 68 minutes (46 of detailed routing). The cluster's whole ``signoff`` run took 24 minutes at ``-j 5`` beside the top's build, and the top's 46 minutes at ``-j 10``, most of it ``drc``. The whole ``make -j 3 signoff`` took 3 h 19 min.
 - CI (``.ci/run``, which calls ``make -j 5 check``) took 20 min 41 s from a clean clone on an otherwise idle machine at commit 7443073, and 23 min 50 s at 835af97 beside a cluster build. The floor is the cluster's global placement, 15 to 17 minutes on one thread: at 12 threads it took 17 min 10 s, as long as at 4.
 - The liberty views for the top's early run skip the derated checks (runs/r17), which keeps that step short.
+
+Run r21 repaired the group record of ``START``, which had recorded the named set even for clusters that ignored the ``START`` because they were running, and timed ``scan_en`` in ``shift``. The top was laid out again from the changed sources. The cluster signed off as before. The top came out with more setup and hold margin than r20 (+36.7 and +10.9 ps), one pin 1.7 ps over its slew limit that a scripted ECO did not mend, and two constraint-structure items of the shift enable that sign-off's ``constrained`` and ``exceptions`` checks reject, so it is open (runs/r21_start_group.rst).

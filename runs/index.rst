@@ -446,3 +446,36 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r20_flat_timing.rst``
+   * - START group record and ``scan_en`` in ``shift``: cluster from an empty build folder
+     - db555c5
+     - cluster
+     - sign-off: SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 66,311 cells, 54.42%
+     - ``r21_start_group.rst``
+   * - Same run: top from the repaired RTL and constraints
+     - db555c5 (layout), bcfb858 (sign-off)
+     - top
+     - sign-off: SIGNOFF OPEN (slew at one pin, two ``shift`` constraint items)
+     - +0.037
+     - 0
+     - +0.011 (FF)
+     - 0
+     - 0
+     - 29,547 cells, IR 1.57%
+     - ``r21_start_group.rst``
+   * - Flat timing on the r21 levels
+     - 7766d76
+     - both
+     - flat timing: pass
+     - +0.020
+     - 0
+     - +0.012 (FF)
+     - 
+     - 
+     - 
+     - ``r21_flat_timing.rst``

@@ -4,53 +4,59 @@ Mendong-PEA is the eight-cluster SIMD vision array of a mobile recognition proce
 
 ![Routed pea_top](runs/pea_top_routed_small.png)
 
-The routed `pea_top` of release run r20 (716.2 x 289.4 um): the west column, the stations in the horizontal channel, the fabric bus on M6 over the top row, and the result slice at the east end.
+The routed `pea_top` of run r21 (716.2 x 289.4 um): the west column, the stations in the horizontal channel, the fabric bus on M6 over the top row, and the result slice at the east end.
 
 ## Targets and results
 
-Figures come from run r20, the release run (runs/r20): the build and `signoff` at commit a26534b, and the hand-off views, the integration notes' tables and flat timing's budget use from the same databases afterwards. SRAM timing and power rest on typical-only Liberty, so every SRAM path and power figure is an estimate, and every top figure rests on the cluster's views.
+Figures come from run r21 (runs/r21_start_group.rst): both levels built from an empty build folder at commit db555c5, whose design inputs are those of e3d00ee, `signoff` of the cluster in that build and of the top at commit bcfb858, and flat timing, the own scripts and the integration notes' tables on the same databases. SRAM timing and power rest on typical-only Liberty, so every SRAM path and power figure is an estimate, and every top figure rests on the cluster's views.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +13.6 ps at SS, routed and extracted | r20 |
-| Core clock and APB, top | 1.25 ns and 5.0 ns at SS | setup slack +31.1 ps, routed and extracted | r20 |
-| Hold at FF | 10 ps uncertainty | cluster +12.2 ps, top +5.4 ps | r20 |
-| Flat timing across both levels | extracted parasitics, `func` and `shift`, SS and FF | `func` setup +9.8 ps, hold +12.2 ps; `shift` setup +698.4 ps, hold +12.2 ps | r20 |
-| Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns; cluster ports as in the specification | every path meets timing; three sides exceed their share while the path keeps its slack (see Open) | r20 |
-| Top port skew | 62.5 ps (5% of the period) | 20.4 ps at SS, 34.5 ps at FF | r20 |
-| Static IR drop | 1.0% cluster, 2.0% top | cluster 0.19%; top 1.67% VDD, 1.14% VSS from the bumps (estimates) | r20 |
-| Outlines | cluster at most 22,250 um2, top at most 207,300 um2 | 22,211 um2 (161.298 x 137.700 um) and 207,269 um2 (716.202 x 289.400 um) | r20 |
-| Cluster utilization | 54% | 54.42% | r20 |
-| Channels | at most 12 um | widest 11.982 um, 10 channels | r20 |
-| SLVT share | at most 35% | 0% at both levels | r20 |
-| Cells | about 65,000 per cluster and 18,000 at the top (first estimates 28,000 and 12,000) | 64,675 and 18,348 synthesized; 66,311 and 29,233 routed | r20 |
-| Tile write latency | at most 4 cycles, equal in all clusters | 3 cycles in all eight clusters | r20 |
-| Fabric latency | at most 3 cycles | 2 cycles | r20 |
-| Broadcast refill | 256 cycles | 256 | r20 |
-| Issue rate | 1,000 per 1,000 cycles | 1,000 | r20 |
-| Bench coverage | 90% lines and branches | top 98.8% and 98.1%; cluster 98.4% and 96.7% | r20 |
-| Mutants | 85% and 70% | top 100% and 100%; cluster 93.3% and 85.0% | r20 |
-| Power at TT, `workload` | | top 212.8 mW, cluster 24.2 mW (estimates) | r20 |
+| Core clock, cluster | 1.25 ns at SS, 5% OCV, 35 ps setup uncertainty | setup slack +13.6 ps at SS, routed and extracted | r21 |
+| Core clock and APB, top | 1.25 ns and 5.0 ns at SS | setup slack +36.7 ps, routed and extracted | r21 |
+| Hold at FF | 10 ps uncertainty | cluster +12.2 ps, top +10.9 ps | r21 |
+| Flat timing across both levels | extracted parasitics, `func` and `shift`, SS and FF | `func` setup +19.5 ps, hold +12.2 ps; `shift` setup +652.7 ps, hold +12.2 ps | r21 |
+| Port budgets | tile 560 ps, results 625, fabric 500, APB 2.25 ns; cluster ports as in the specification | every path meets timing; six sides exceed their share while the path keeps its slack (see Open) | r21 |
+| `scan_en` in `shift` | test ports' 40% of the 10 ns period | timed to every scan flop, clock gate and cluster pin; worst +4,538 ps at SS (flat), hold +362 ps at FF | r21 |
+| Top port skew | 62.5 ps (5% of the period) | 18.2 ps at SS, 33.8 ps at FF (`func`; `shift` at most 33.8 ps against 500) | r21 |
+| Static IR drop | 1.0% cluster, 2.0% top | cluster 0.19%; top 1.57% VDD, 1.08% VSS from the bumps (estimates) | r21 |
+| Outlines | cluster at most 22,250 um2, top at most 207,300 um2 | 22,211 um2 (161.298 x 137.700 um) and 207,269 um2 (716.202 x 289.400 um) | r21 |
+| Cluster utilization | 54% | 54.42% | r21 |
+| Channels | at most 12 um | widest 11.982 um, 10 channels | r21 |
+| SLVT share | at most 35% | 0% at both levels | r21 |
+| Cells | about 65,000 per cluster and 18,000 at the top (first estimates 28,000 and 12,000) | 64,675 and 18,517 synthesized; 66,311 and 29,547 routed | r21 |
+| Tile write latency | at most 4 cycles, equal in all clusters | 3 cycles in all eight clusters | r21 |
+| Fabric latency | at most 3 cycles | 2 cycles | r21 |
+| Broadcast refill | 256 cycles | 256 | r21 |
+| Issue rate | 1,000 per 1,000 cycles | 1,000 | r21 |
+| Bench coverage | 90% lines and branches | top 99.0% and 98.1%; cluster 98.7% and 97.1% | r21 |
+| Mutants | 85% and 70% | top 100% and 100%; cluster 90.0% and 85.0% | r21 |
+| Power at TT, `workload` | | top 212.9 mW, cluster 24.2 mW (estimates) | r21 |
 
 ## Closed and open
 
-Closed, each in run r20 from an empty build folder:
+Closed in run r21:
 
-- `signoff run --release` gives SIGNOFF PASS at both levels, and `signoff/pending` is empty.
-- Every own script passes: flat timing, latency count, SLVT share, utilization and channels, scan shift through every chain at both levels, and the four-state reset simulation.
-- `make handoff` builds every hand-off view of both levels, and its own check times both levels from the views within 0.00 ps of sign-off's setup and hold slacks in both modes at SS and FF.
-- The integration notes and the specification's port budgets and bus plan are measured on the built block.
+- A `START` changes the group record of exactly the clusters that take it. The top reads each named cluster's `sts_busy` from the cycle the `START` arrived, five cycles after the write, and holds the named clusters and their groups in a group stall until then (specification, Tile distributor). The bench's `late_start` run checks a `START` naming a running cluster with an idle one, a window `START` to a running group member, and a `START` that meets a drain after a halt. The first two fail on the RTL before the repair.
+- `scan_en` is timed in `shift` from the clock of each register that it reaches, to every scan flop, clock gate and cluster pin, and meets it (sign-off's check `slack` at both corners, and flat timing).
+- `signoff run` gives SIGNOFF PASS for `pea_cluster`. Every own script passes: flat timing, latency count, SLVT share, utilization and channels, scan shift through every chain at both levels, the four-state reset simulation, and the use of the shift exceptions.
 
-Open, none of which fails a check:
+Open:
 
-- Three sides of the partition port budgets exceed their share in flat timing while the path keeps its slack: `scan_out` outside at setup by 17.1 ps (cluster 7's `scan_out` drives the top's pins, whose own budget applies there), and station inputs inside at hold by 1.9 ps in both modes (specification, Partition port budgets).
-- The thinnest margins are the top's own hold at FF (+5.4 ps, `res_tready`) and flat setup on the tile inputs (+9.8 ps). Routing moved the clock trunk away from its balance on placement estimates, and no rebalance stage runs after routing (runs/r19).
+- `signoff run` gives SIGNOFF OPEN for `pea_top`, with three items in `signoff/pending`:
+  - One pin is over its slew limit: `u_station_west/_546_/Y`, an INVx3 that drives `cfg_wdata[24]` to four clusters, at 0.3217 ns against 0.32 at SS. A scripted resize of that driver with incremental routing broke the router, so it is not in the flow (runs/r21_start_group.rst).
+  - `constrained`: the delay of `scan_en` from each clock is cut at the other clock's registers, and sign-off counts those 87 and 3,723 paths as crossings without a bound. With `clk` and `pclk` asynchronous in `shift`, no bound of at most 1.25 ns can hold the 4 ns input delay. This is a miss of the shift clock model.
+  - `exceptions` (a tool row): sign-off finds no path under those two false paths, while OpenSTA applies them. The own check `make exception-use` stands in: it finds 87 and 3,723 timed endpoints under them before they are applied and none after.
+- The top's `scan_en` tree takes 945 ps to the farthest cluster pin at SS, against about 250 ps that the cluster's 750 ps functional budget assumes, so the enable switches only at the shift rate.
+- Six sides of the partition port budgets exceed their share in flat timing while the path keeps its slack: `scan_out` outside at setup by 15.1 ps, the station inputs inside at hold by 1.0 ps and the station outputs outside at hold by 4.5 ps in both modes, and `scan_en` inside at hold by 14.6 ps in `shift`. The specification's budget and bus plan tables are those of run r20, and run r21's are in runs/r21_flat_timing.rst.
+- The hand-off views of release 1.0 come from run r20. `make handoff` was not run on the r21 databases, and only the top's `shift` SDC at SS was written with the changed constraint writer.
+- The reference model records a `START`'s named set even for running clusters, so the bench passes it only the clusters that take the `START`. Case C of `late_start` covers a window `START` during a drain after `CTRL.HALT` only, and the five-cycle hold after a `START` is not checked directly (runs/r21_start_group.rst).
 - The top's M9 straps are centred 4 um west and 2 um east of each bump column, where the power grid script's comment and the bump feed points of `signoff/pea_top.toml` assume 3 um either side. The feed points therefore lie on the straps' east edges. The 16 um pads cover both straps either way.
 - Every SRAM timing and power figure rests on typical-only models and is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit da80221, tagged `v1.0`, whose `make handoff` manifest names it. It rests on run r20 (runs/r20): `make -j 3 signoff RECORD=--release` from an empty build folder at commit a26534b, whose design inputs are those of the release commit, and `make handoff` on the same databases.
+Release 1.0 is commit da80221, tagged `v1.0`, whose `make handoff` manifest names it. It rests on run r20 (runs/r20_release.rst) and predates the group record repair and the shift timing of `scan_en` of run r21.
 
 `make handoff` writes into `build/handoff/`, with `manifest.csv` naming each file's level, kind, corner or mode, and commit:
 
