@@ -142,4 +142,17 @@ Wall clock, on 15 cores, from an empty build folder. The cluster was built by ``
      - ``signoff --record`` with the final shift constraints
      - 06:43
 
+Hand-off
+--------
+
+``make -j 4 handoff`` on the same databases wrote every view, with ``manifest.csv`` naming commit 34c6e5f, and its own check read them back::
+
+   pea_top     func  SS setup handoff     36.74 ps  signoff     36.74 ps  PASS (0.00 ps apart, 2 allowed)
+   pea_top     func  FF hold  handoff     10.90 ps  signoff     10.90 ps  PASS (0.00 ps apart, 2 allowed)
+   pea_top     shift SS setup handoff    652.71 ps  signoff    652.70 ps  PASS (0.00 ps apart, 2 allowed)
+   pea_top     shift FF hold  handoff     10.90 ps  signoff     10.90 ps  PASS (0.00 ps apart, 2 allowed)
+   HANDOFF_CHECK PASS 30 manifest rows read back, 16 slacks within 2 ps of sign-off (206 s)
+
+The top's ``shift`` SDC of each corner now carries the second ``scan_en`` delay and the two false paths, each with its reason from ``constraints/pea_top_shift.sdc``.
+
 No ECO script or metal change of an earlier layout exists in the tree, so none was carried over.

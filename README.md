@@ -39,6 +39,7 @@ Closed in run r21:
 
 - A `START` changes the group record of exactly the clusters that take it. The top reads each named cluster's `sts_busy` from the cycle the `START` arrived, five cycles after the write, and holds the named clusters and their groups in a group stall until then (specification, Tile distributor). The bench's `late_start` run checks a `START` naming a running cluster with an idle one, a window `START` to a running group member, and a `START` that meets a drain after a halt. The first two fail on the RTL before the repair.
 - `scan_en` is timed in `shift` from the clock of each register that it reaches, to every scan flop, clock gate and cluster pin, and meets it (sign-off's check `slack` at both corners, and flat timing).
+- `make handoff` on the r21 databases (manifest commit 34c6e5f) builds every hand-off view, and its own check times both levels from the views within 0.00 ps of sign-off's setup and hold slacks in both modes at SS and FF.
 - `signoff run` gives SIGNOFF PASS for `pea_cluster`. Every own script passes: flat timing, latency count, SLVT share, utilization and channels, scan shift through every chain at both levels, the four-state reset simulation, and the use of the shift exceptions.
 
 Open:
@@ -49,14 +50,13 @@ Open:
   - `exceptions` (a tool row): sign-off finds no path under those two false paths, while OpenSTA applies them. The own check `make exception-use` stands in: it finds 87 and 3,723 timed endpoints under them before they are applied and none after.
 - The top's `scan_en` tree takes 945 ps to the farthest cluster pin at SS, against about 250 ps that the cluster's 750 ps functional budget assumes, so the enable switches only at the shift rate.
 - Six sides of the partition port budgets exceed their share in flat timing while the path keeps its slack: `scan_out` outside at setup by 15.1 ps, the station inputs inside at hold by 1.0 ps and the station outputs outside at hold by 4.5 ps in both modes, and `scan_en` inside at hold by 14.6 ps in `shift`. The specification's budget and bus plan tables are those of run r20, and run r21's are in runs/r21_flat_timing.rst.
-- The hand-off views of release 1.0 come from run r20. `make handoff` was not run on the r21 databases, and only the top's `shift` SDC at SS was written with the changed constraint writer.
 - The reference model records a `START`'s named set even for running clusters, so the bench passes it only the clusters that take the `START`. Case C of `late_start` covers a window `START` during a drain after `CTRL.HALT` only, and the five-cycle hold after a `START` is not checked directly (runs/r21_start_group.rst).
 - The top's M9 straps are centred 4 um west and 2 um east of each bump column, where the power grid script's comment and the bump feed points of `signoff/pea_top.toml` assume 3 um either side. The feed points therefore lie on the straps' east edges. The 16 um pads cover both straps either way.
 - Every SRAM timing and power figure rests on typical-only models and is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit da80221, tagged `v1.0`, whose `make handoff` manifest names it. It rests on run r20 (runs/r20_release.rst) and predates the group record repair and the shift timing of `scan_en` of run r21.
+Release 1.0 is commit da80221, tagged `v1.0`, whose `make handoff` manifest names it. It rests on run r20 (runs/r20_release.rst) and predates the group record repair and the shift timing of `scan_en` of run r21, whose views `make handoff` builds from a sign-off build of the present sources.
 
 `make handoff` writes into `build/handoff/`, with `manifest.csv` naming each file's level, kind, corner or mode, and commit:
 
