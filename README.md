@@ -85,4 +85,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLO
 | `make handoff` | Every hand-off view of both levels into `build/handoff/`, with its manifest and the views' own check |
 | `make block-facts FACTS_RUN=rNN` | The pin and clock tables of the integration notes, from the final databases |
 
-`build/` holds everything that is built, and each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores, `make -j 3 signoff` took 2 h 49 min (runs/r20). CI (`.ci/run`, which calls `make -j 5 check`) took 18 min 47 s from a clean clone at commit 4bcb3a6, whose later commits change only documents. Documents are in `doc/` (specification, interface note, integration notes, design review), the runs table and records in `runs/`, and the account of past runs in `runs/history.rst`.
+`build/` holds everything that is built, and each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores, `make -j 3 signoff` took 2 h 49 min (runs/r20). CI (`.ci/run`, which calls `make -j 5 check`) took 22 min 2 s from a clean clone at commit 34c6e5f, beside a `make handoff`, and the later commits change only documents. Documents are in `doc/` (specification, interface note, integration notes, design review), the runs table and records in `runs/`, and the account of past runs in `runs/history.rst`.
