@@ -1,4 +1,4 @@
-// Group masks and the group stall levels returned to every member.
+// Group masks, START release and the group stall levels returned to every member.
 module pea_group_sync (
   input  logic       clk,
   input  logic       rst_n,
@@ -7,6 +7,7 @@ module pea_group_sync (
   input  logic [7:0] start_sel,       // clusters sent CTRL.START this cycle
   input  logic       start_halt,      // CTRL.HALT in the same write
   input  logic [7:0] busy,            // sts_busy as it reaches the west column
+  input  logic [7:0] halted,          // sts_halted as it reaches the west column
   output logic [7:0] sync_go,
   output logic [7:0] sync_hold
 );
@@ -17,6 +18,7 @@ module pea_group_sync (
   localparam int ECHO = 5;
 
   logic [7:0][7:0]    group;
+  logic [7:0][7:0]    member;         // groups once this cycle's echo is recorded
   logic [ECHO:1][7:0] sent;           // named clusters, one stage a cycle
   logic [ECHO:1]      sent_halt;
   logic [ECHO:2][7:0] frozen;         // clusters held while the START is decided
@@ -25,6 +27,10 @@ module pea_group_sync (
   logic [7:0]         freeze_new;
   logic [7:0]         freeze;
   logic [7:0]         taken;
+  logic [7:0]         undecided;
+  logic [7:0]         pending;        // took a START, waiting for the rest of the group
+  logic [7:0]         waiting;
+  logic [7:0]         release_now;
 
   // START PIPE
   always_ff @(posedge clk) begin
@@ -40,10 +46,9 @@ module pea_group_sync (
   end
 
   // HOLD WHILE UNDECIDED
-  // Until the echo is read, a named cluster may or may not have taken the START. The
-  // named clusters and every member of their groups are held, with no swap, so that
-  // each group stalls as one whichever way the START went. A START that meets one
-  // still being decided also holds the clusters held for that one.
+  // Until the echo is read, the named clusters and every member of their groups are
+  // held, with no swap. A START that meets one still being decided also holds the
+  // clusters held for that one.
   always_comb begin
     reach = sent[1];
     for (int c = 0; c < 8; c++) begin
@@ -59,21 +64,46 @@ module pea_group_sync (
 
   // GROUP RECORD
   // A cluster takes a START unless it was running when the START arrived, and always
-  // with HALT in the same write. The clusters that take it form its group.
+  // with HALT in the same write. The clusters that take it form its group and leave
+  // every other group, so the records always partition the eight clusters.
   assign taken = sent[ECHO] & (sent_halt[ECHO] ? 8'hFF : ~busy);
 
   for (genvar c = 0; c < 8; c++) begin : g_group
+    assign member[c] = taken[c] ? taken : group[c] & ~taken;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         group[c] <= 8'(1 << c);
-      end else if (taken[c]) begin
-        group[c] <= taken;
+      end else begin
+        group[c] <= member[c];
       end
     end
+  end
 
+  // START RELEASE
+  // A cluster that took a START stays halted until sync_go. It is raised for a whole
+  // group once every member is halted, and never while a START that names a member is
+  // still on its way to the clusters, since that START could meet the release.
+  assign undecided = start_sel | sent[1] | sent[2] | sent[3] | sent[4];
+  assign waiting   = pending | taken;
+
+  for (genvar c = 0; c < 8; c++) begin : g_release
+    assign release_now[c] = waiting[c] & &(halted | ~member[c]) & ~|(undecided & member[c]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= waiting & ~release_now;
+    end
+  end
+
+  // GROUP STALL
+  for (genvar c = 0; c < 8; c++) begin : g_stall
     always_ff @(posedge clk) begin
-      sync_go[c]   <= !freeze[c] & &(sync_full | ~group[c]);
-      sync_hold[c] <= freeze[c] | |(sync_req & group[c]);
+      sync_go[c]   <= waiting[c] ? release_now[c] : !freeze[c] & &(sync_full | ~member[c]);
+      sync_hold[c] <= freeze[c] | |(sync_req & member[c]);
     end
   end
 

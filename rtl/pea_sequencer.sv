@@ -127,11 +127,11 @@ module pea_sequencer
   assign issue = running & d_valid & ~d_illegal & ~cmd_halt & adv;
   assign swap = issue & wait_pending;
   assign take = fetch_go & f_valid & ~cmd_halt & ~(d_valid & (d_illegal | d_halt));
-  assign start = ((cmd_start & ~(running & ~cmd_halt)) | start_pending) & halted;
+  assign start = start_pending & halted & sync_go;
   assign stop = halt_now | (running & d_valid & d_illegal) | (issue & d_halt) | (running & overflow);
 
-  // A START that meets a HALT in the same write, or a cluster still draining its last bundles,
-  // takes effect once the pipeline is empty.
+  // A START is kept until the cluster is halted and the top raises sync_go, which it does for
+  // the whole group at once, so members that drain and members that were idle start together.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_pending <= 1'b0;

@@ -278,6 +278,7 @@ module pea_top (
     .start_sel     (start_sel),
     .start_halt    (start_halt),
     .busy          (west_sts_busy),
+    .halted        (west_sts_halted),
     .sync_go       (sync_go),
     .sync_hold     (sync_hold)
   );
