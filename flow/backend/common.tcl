@@ -111,11 +111,64 @@ proc backend_repair_hold {} {
     }
     unset_dont_use $cells
   }
+  # HOLD_BUDGET_PINS and HOLD_BUDGET_UNCERTAINTY (ps): registers repaired against a
+  # larger hold uncertainty than the SDC's, where a port budget gives their side of
+  # the path less than the whole slack
+  set budget_pins {}
+  if {[info exists ::env(HOLD_BUDGET_PINS)]} {
+    set budget_pins [get_pins $::env(HOLD_BUDGET_PINS)]
+    if {![llength $budget_pins]} {
+      utl::error FLW 62 "HOLD_BUDGET_PINS: no pin matches '$::env(HOLD_BUDGET_PINS)'"
+    }
+    set_clock_uncertainty -hold $::env(HOLD_BUDGET_UNCERTAINTY) $budget_pins
+  }
   set failed [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message]
+  if {[llength $budget_pins]} {
+    unset_clock_uncertainty -hold $budget_pins
+  }
   if {[llength $cells]} {
     set_dont_use $cells
   }
   return [list $failed $message]
+}
+
+# Driver pins over the slew target of repair_design (SLEW_MARGIN). The target is
+# taken from the worst pin's limit, and the design's limit is lowered to it only
+# for the report, so the stage runs this last of all.
+proc backend_slew_margin {path} {
+  report_check_types -max_slew > $path.worst
+  set in [open $path.worst]
+  set report [read $in]
+  close $in
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $report -> limit]} {
+    utl::error FLW 63 "No slew limit found in the slew report"
+  }
+  set margin 0
+  if {[info exists ::env(SLEW_MARGIN)]} {
+    set margin $::env(SLEW_MARGIN)
+  }
+  set target [expr {$limit * (100 - $margin) / 100.0}]
+  set_max_transition $target [current_design]
+  report_check_types -max_slew -violators > $path.all
+  set in [open $path.all]
+  set rows {}
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+} $line -> name slew]} {
+      # Macros' pins are left out, since repair cannot reach their drivers
+      set pin [get_pins -quiet $name]
+      set inst [[ord::get_db_block] findInst [file dirname $name]]
+      if {[llength $pin] && [get_property $pin direction] eq "output" && $inst ne "NULL"
+          && ![[$inst getMaster] isBlock]} {
+        lappend rows [format "%-60s %8.1f" $name $slew]
+      }
+    }
+  }
+  close $in
+  set out [open $path w]
+  puts $out [format "drivers over %.1f ps (limit %.1f less %s%%): %d" $target $limit $margin [llength $rows]]
+  puts $out [join $rows \n]
+  close $out
+  file delete $path.worst $path.all
 }
 
 # Legalization after repair. A level with fences names the script that gives new

@@ -36,6 +36,21 @@ if {![info exists ::env(REPAIR_HOLD)] || $::env(REPAIR_HOLD)} {
 backend_legalize
 global_route -end_incremental -verbose -allow_congestion -congestion_report_file grt/congestion_repair_timing.rpt
 
+# A second electrical round. On the top of runs/r21 the timing repair and its
+# rerouting left 225 pins over the margin, one of which ended over the limit once
+# routed. Hold is repaired again behind it, since upsizing speeds up short paths.
+if {[info exists ::env(REPAIR_DESIGN_AGAIN)] && $::env(REPAIR_DESIGN_AGAIN)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  backend_repair_design 1
+  lassign [backend_repair_hold] failed message
+  if {$failed} {
+    utl::error FLW 61 "Hold repair failed: $message"
+  }
+  backend_legalize
+  global_route -end_incremental -verbose -allow_congestion -congestion_report_file grt/congestion_repair_design_again.rpt
+}
+
 set ::grt_log [utl::teeStringEnd]
 puts $::grt_log
 
@@ -51,6 +66,7 @@ report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 > grt/
 report_check_types -max_slew -max_capacitance -max_fanout -violators > grt/drv.rpt
 backend_summary grt/summary.txt grt
 write_db grt.odb
+backend_slew_margin grt/slew_margin.rpt
 
 # OVERFLOW
 # Every routing call's congestion table is kept; the last one decides. A log
