@@ -235,7 +235,7 @@ Top register map
 
 Every other offset is unmapped. Counters are 32 bits and wrap. ``ACTIVE`` equals ``ISSUE`` plus ``STALL`` for every cluster. A strobe that a cluster drives in a cycle is counted two ``clk`` cycles later, after one station register and one register in the APB block.
 
-``START`` sends one register-bus write of ``CTRL.START`` to every named cluster in the same cycle, and a write of ``CTRL.START`` through a cluster window sends one to that cluster alone. The named clusters that take the ``START`` form its group, and a cluster that ignores it, because it is running, keeps its group. The top learns which clusters took a ``START`` from their status five cycles after the write. Until then it holds the named clusters and the members of their groups in a group stall with no swap, for five cycles at the clusters, so that each group still stalls as one. ``HALT`` sends ``CTRL.HALT`` to every named cluster in the same cycle.
+``START`` sends one register-bus write of ``CTRL.START`` to every named cluster in the same cycle, and a write of ``CTRL.START`` through a cluster window sends one to that cluster alone. The named clusters that take the ``START`` form its group and leave the groups they were in, and a cluster that ignores it, because it is running, keeps its group. Every cluster is therefore in exactly one group. The top learns which clusters took a ``START`` from their status five cycles after the write. Until then it holds the named clusters and every member of the groups they are in with a group stall and no swap, for five cycles at the clusters, so that each group still stalls as one. The clusters that took a ``START`` stay halted until every one of them is halted, and then start in the same cycle. ``HALT`` sends ``CTRL.HALT`` to every named cluster in the same cycle.
 
 In the reduce modes the collector waits until every cluster named in ``COLLECT[15:8]`` has a word, takes one word from each, and sends one beat with ``res_tid`` 8. With no cluster named, no reduced beat is sent. Sum mode adds the words as signed 32-bit numbers into a 64-bit sum. Max mode takes the signed maximum, sign-extended to 64 bits. A histogram is reduced bin by bin in sum mode, because every cluster sends its bins in the same order. ``res_tlast`` of a reduced word is the last flag of the word from the lowest-numbered cluster in the set. Clusters outside the set pass through as in pass mode. Changing ``COLLECT`` while words are waiting is allowed, and the new mode applies from the next word that the collector picks. Up to six beats that the collector picked before the change can still leave after it.
 
@@ -294,7 +294,7 @@ Cluster registers are reached through the top's cluster window. The register bus
      - RO
      - Histogram bins
 
-Other registers read 0 and ignore writes. ``START`` to a running cluster is ignored. It sets the program counter to 0 and clears ``CTRL.error`` and ``CAUSE``, and leaves the tile banks, the address register, the reduction registers and the parameters as they are. A ``START`` that arrives while the cluster drains after a halt takes effect once it is halted. ``HALT`` stops issue from the cycle after the write is on ``cfg_*``, so at most one bundle issues once it has arrived. Bundles already issued complete, and the cluster reads as halted once they have. With ``START`` and ``HALT`` together, a halted cluster starts, and a running one halts and then starts from address 0. ``CLEAR_ERROR`` clears ``CTRL.error`` and ``CAUSE``. A write of ``PARAM`` while a kernel runs takes effect between two bundles, and which bundle first sees the new value is not defined, so kernels read parameters only while they are stable.
+Other registers read 0 and ignore writes. ``START`` to a running cluster is ignored. It sets the program counter to 0 and clears ``CTRL.error`` and ``CAUSE``, and leaves the tile banks, the address register, the reduction registers and the parameters as they are. A ``START`` takes effect once every cluster of its group is halted, so one that arrives while the cluster drains after a halt waits for the drain, and the other members wait with it. A waiting cluster reads running 0 and halted 1. ``HALT`` stops issue from the cycle after the write is on ``cfg_*``, so at most one bundle issues once it has arrived. Bundles already issued complete, and the cluster reads as halted once they have. With ``START`` and ``HALT`` together, a halted cluster starts, and a running one halts and then starts from address 0. ``CLEAR_ERROR`` clears ``CTRL.error`` and ``CAUSE``. A write of ``PARAM`` while a kernel runs takes effect between two bundles, and which bundle first sees the new value is not defined, so kernels read parameters only while they are stable.
 
 A cluster in an SIMD group that is halted alone returns no credit, so the tile stream stops at its first tile that finds no credit. The other members go on swapping while their tiles arrive and the halted cluster's next bank is full, and then wait. Groups are halted together.
 
