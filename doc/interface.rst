@@ -713,7 +713,7 @@ Reset
    * - both
      - Both of the above
 
-After either reset ends, an access in the first ``pclk`` cycle is served normally, with ``apb_pslverr`` while the core is still in reset. Counted from the release of ``rst_n`` at the pin, ``tile_tready`` rises on the seventh rising ``clk`` edge, or on the ninth when a beat is already waiting. Accesses stop answering with ``apb_pslverr`` within ten ``clk`` cycles and two ``pclk`` cycles of that release, 22.5 ns at the rated clocks, and within one ``clk`` cycle more after a pulse shorter than one ``clk`` cycle.
+After either reset ends, an access in the first ``pclk`` cycle is served normally, with ``apb_pslverr`` while the core is still in reset. Counted from the release of ``rst_n`` at the pin, ``tile_tready`` rises on the seventh rising ``clk`` edge, or on the ninth when a beat is already waiting. Accesses stop answering with ``apb_pslverr`` within ten ``clk`` cycles and two ``pclk`` cycles of that release, 22.5 ns at the rated clocks, and within one ``clk`` cycle more after a pulse shorter than one ``clk`` cycle. When ``presetn`` is released after ``rst_n``, they stop within six ``pclk`` cycles and three ``clk`` cycles of the release of ``presetn`` instead, 33.75 ns at the rated clocks, because the core domain leaves its reset state only once the APB side has seen it, and the APB side's copy of that state is held in the APB reset.
 
 Scan
 ----
