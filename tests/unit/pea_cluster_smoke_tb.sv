@@ -77,16 +77,28 @@ module pea_cluster_smoke_tb;
   );
 
   // GROUP LOOP
-  // Station, group and station registers of the top for a group of one.
+  // Station, group and station registers of the top for a group of one. A START that
+  // the cluster took is released with sync_go once its sts_halted is back high.
   logic [2:0] full_delay = '0;
   logic [2:0] req_delay = '0;
+  logic [2:0] halted_delay = '0;
+  logic [2:0] busy_delay = '0;
+  logic [4:0] start_delay = '0;
+  logic       waiting = 1'b0;
+  logic       release_start;
+
+  assign release_start = waiting & halted_delay[2];
 
   always @(posedge clk) begin
     full_delay <= {full_delay[1:0], sync_full};
     req_delay <= {req_delay[1:0], sync_req};
+    halted_delay <= {halted_delay[1:0], sts_halted};
+    busy_delay <= {busy_delay[1:0], sts_busy};
+    start_delay <= {start_delay[3:0], cfg_valid & cfg_sel & ~cfg_read & (cfg_addr == 6'd0) & cfg_wdata[0]};
+    waiting <= (waiting | (start_delay[4] & (~busy_delay[2] | cfg_wdata[1]))) & ~release_start;
   end
 
-  assign sync_go = full_delay[2];
+  assign sync_go = waiting ? release_start : full_delay[2];
   assign sync_hold = req_delay[2];
 
   // COLLECTOR
