@@ -132,7 +132,7 @@ Tile stream
 
 A packet is one tile or one program, ended by ``tile_tlast``. Beat k of a tile is written to row k of the addressed clusters' idle tile bank, and PE p receives bits ``16p+15:16p``. Beat k of a program is written to instruction address k, from bits 63:0. A packet normally has 1 to 256 beats. A longer one wraps to row 0 (or instruction address 0) and overwrites, and rows that a short tile does not write keep their old contents.
 
-The distributor keeps a bank credit count per cluster, 2 after a core reset. A tile starts only when every addressed cluster has a credit, and then takes one from each. Once every addressed cluster has its credit, a tile is accepted at one beat per cycle, so a 256-beat broadcast takes exactly 256 cycles at the port when ``tile_tvalid`` stays high. The first beat of a tile is taken only when every addressed cluster has a credit. A first beat that arrives while ``tile_tready`` is low is checked against the credits from the next cycle on, so ``tile_tready`` rises no earlier than two cycles after it arrives. After a one-beat tile is taken, ``tile_tready`` stays high in the next cycle only if every cluster then holds two credits, and otherwise drops for at least one cycle. Program packets need no credit. A program beat is written only into halted clusters. For a running cluster it is consumed and dropped, and ``ERROR.PROG_RUNNING`` is set. Beats with ``tile_tdest`` from 8 to 14 are consumed and dropped, and set ``ERROR.BAD_DEST``. A broadcast goes to the clusters whose ``ENABLE`` bit is set when its first beat is accepted. A broadcast with no enabled cluster is consumed and dropped without an error.
+The distributor keeps a bank credit count per cluster, 2 after a core reset. A tile starts only when every addressed cluster has a credit, and then takes one from each. Once every addressed cluster has its credit, a tile is accepted at one beat per cycle, so a 256-beat broadcast takes exactly 256 cycles at the port when ``tile_tvalid`` stays high. The first beat of a tile is taken only when every addressed cluster has a credit. A first beat that arrives while ``tile_tready`` is low is checked against the credits from the next cycle on, so ``tile_tready`` rises no earlier than two cycles after it arrives. After a one-beat tile is taken, ``tile_tready`` stays high in the next cycle only if every cluster then holds two credits, and otherwise drops for at least one cycle. Program packets need no credit. A program beat is written only into halted clusters with no ``START`` waiting. For a running cluster, or one whose ``START`` waits for its group, it is consumed and dropped, and ``ERROR.PROG_RUNNING`` is set. Beats with ``tile_tdest`` from 8 to 14 are consumed and dropped, and set ``ERROR.BAD_DEST``. A broadcast goes to the clusters whose ``ENABLE`` bit is set when its first beat is accepted. A broadcast with no enabled cluster is consumed and dropped without an error.
 
 Ordering rule for a SIMD group: tile n must be sent to every member of a group before tile n+1 is sent to any member. The clusters named in ``COLLECT[15:8]`` and the groups they belong to count as one group for this rule. Broadcasts keep this rule by construction. A stream that breaks it can deadlock the group, because a member's swap waits for every member's idle bank to be full.
 

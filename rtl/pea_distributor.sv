@@ -17,6 +17,7 @@ module pea_distributor (
   // CLUSTER STATE
   input  logic [7:0]   enable,
   input  logic [7:0]   halted,
+  input  logic [7:0]   start_waiting,
   input  logic [7:0]   credit_return,
 
   // REGISTER REQUESTS
@@ -159,7 +160,8 @@ module pea_distributor (
   assign error_bad_dest = take_first & bad_dest;
 
   // RUNNING VIEW
-  // A cluster counts as running from the cycle its START is sent until sts_halted shows that it ran
+  // A cluster counts as running from the cycle its START is sent until sts_halted shows that it ran,
+  // and while a START that it took waits for the rest of its group
   assign start_now = request_valid & !request_read & request_addr == 6'd0 & request_wdata[0] ? request_sel : 8'd0;
 
   always_ff @(posedge clk) begin
@@ -170,7 +172,7 @@ module pea_distributor (
     end
   end
 
-  assign halted_view = halted & ~start_pending & ~start_now;
+  assign halted_view = halted & ~start_pending & ~start_now & ~start_waiting;
 
   // PROGRAM FILTER
   // Program words reach halted clusters only, because a running cluster fetches from the same SRAM

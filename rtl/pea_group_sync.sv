@@ -9,7 +9,8 @@ module pea_group_sync (
   input  logic [7:0] busy,            // sts_busy as it reaches the west column
   input  logic [7:0] halted,          // sts_halted as it reaches the west column
   output logic [7:0] sync_go,
-  output logic [7:0] sync_hold
+  output logic [7:0] sync_hold,
+  output logic [7:0] start_waiting    // START taken and the cluster not yet seen running
 );
 
   // A START reaches the clusters three cycles after it is sent here, and a cluster's
@@ -31,6 +32,7 @@ module pea_group_sync (
   logic [7:0]         pending;        // took a START, waiting for the rest of the group
   logic [7:0]         waiting;
   logic [7:0]         release_now;
+  logic [7:0]         released;
 
   // START PIPE
   always_ff @(posedge clk) begin
@@ -93,11 +95,15 @@ module pea_group_sync (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      pending  <= '0;
+      released <= '0;
     end else begin
-      pending <= waiting & ~release_now;
+      pending  <= waiting & ~release_now;
+      released <= (released | release_now) & halted;
     end
   end
+
+  assign start_waiting = waiting | released;
 
   // GROUP STALL
   for (genvar c = 0; c < 8; c++) begin : g_stall

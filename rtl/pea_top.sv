@@ -111,6 +111,7 @@ module pea_top (
   // GROUP STALL
   logic [7:0]   sync_go;
   logic [7:0]   sync_hold;
+  logic [7:0]   start_waiting;
 
   // FABRIC
   logic [255:0] fab_mid_data;
@@ -247,6 +248,7 @@ module pea_top (
     .beat_last          (beat_last),
     .enable             (enable),
     .halted             (west_sts_halted),
+    .start_waiting      (start_waiting),
     .credit_return      (west_tw_credit),
     .request_valid      (request_valid),
     .request_sel        (request_sel),
@@ -280,7 +282,8 @@ module pea_top (
     .busy          (west_sts_busy),
     .halted        (west_sts_halted),
     .sync_go       (sync_go),
-    .sync_hold     (sync_hold)
+    .sync_hold     (sync_hold),
+    .start_waiting (start_waiting)
   );
 
   // RESULT COLLECTOR AND OUTPUT
