@@ -1555,14 +1555,15 @@ module pea_tb;
   endtask
 
   // A start that must pass a tile stalled for credits, a start written during back-to-back broadcasts, then
-  // STARTs that meet a running cluster or one still draining after a HALT
+  // STARTs that meet a running cluster or one still draining after a HALT, STARTs whose hold must reach
+  // whole groups, and groups whose late member is still draining
   task automatic test_late_start();
     int unsigned active;
     int unsigned issue;
     int unsigned stall;
     int done_before;
     int stuck_beat;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 32000;
     boot();
 
     // Program, three tiles, then START. The third tile waits for a bank that only the kernel frees.
@@ -1620,6 +1621,10 @@ module pea_tb;
     start_running_case();
     start_member_case();
     start_draining_case();
+    start_stale_group_case();
+    start_partition_case();
+    start_held_drain_case();
+    start_halt_drain_case();
   endtask
 
   // Cluster 6 runs alone when the START register names it with cluster 7. It must keep its group of one and
@@ -1737,6 +1742,290 @@ module pea_tb;
     read_counters(4, active, issue, stall);
     check_cluster(3, 1'b1);
     check_cluster(4, 1'b0);
+    bench_case = "";
+  endtask
+
+  // Cluster 4 last ran in the group {1, 4}. Clusters 1 and 2 then run as a group, reading across their
+  // link in every pass, while cluster 4 is started alone again and again. The hold of each of those STARTs
+  // must stall both members or neither.
+  task automatic start_stale_group_case();
+    logic [31:0] status;
+    int rounds;
+    longint start;
+    bench_case = "case D, START of an idle cluster whose last group shares a member with a running group";
+    ready_mode = READY_ALWAYS;
+    send_program(4'd4, halt_kernel(2));
+    send_program(4'd1, halt_kernel(2));
+    wait_tiles(500);
+    declare_group(8'h12);
+    reg_write(REG_START, 32'h12);
+    wait_status(8'h12, 1'b1, 200);
+
+    send_program(4'd1, ramp_kernel(256, 3, 8'h41, SRC_PREV, SRC_NEXT));
+    send_program(4'd2, ramp_kernel(256, 3, 8'h41, SRC_PREV, SRC_NEXT));
+    wait_tiles(500);
+    declare_group(8'h06);
+    reg_write(REG_COUNT_CLEAR, 32'h06);
+
+    // Clusters 0 and 3 stay halted, so the reads across the outer links see exchange registers that do not
+    // change. The model gives their values but reports the reads as outside the group.
+    model_errors_allowed = 1'b1;
+    reg_write(REG_START, 32'h06);
+    model_errors_allowed = 1'b0;
+    wait_status(8'h06, 1'b0, 200);
+
+    // Every third round goes through the START register, the others through the window
+    rounds = 0;
+    start = cycle;
+    forever begin
+      if (rounds % 3 == 2) begin
+        reg_write(REG_START, 32'h10);
+      end else begin
+        reg_write(cluster_addr(4, CL_CTRL), 32'h1);
+      end
+      wait_status(8'h10, 1'b1, 200);
+      rounds++;
+      reg_read(REG_STATUS, status);
+      if (status[10:9] == 2'b11) begin
+        break;
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("clusters 1 and 2 still run after %0d STARTs of cluster 4, STATUS 0x%08h", rounds, status));
+      end
+      settle($urandom_range(200, 100));
+    end
+    $display("%0d STARTs of cluster 4 while clusters 1 and 2 ran", rounds);
+    if (rounds < 4) begin
+      fail($sformatf("only %0d STARTs of cluster 4 met the running group", rounds));
+    end
+    wait_results(500);
+    check_top_state();
+    check_group_counters(8'h06, 0);
+    check_cluster(1, 1'b1);
+    check_cluster(2, 1'b0);
+    bench_case = "";
+  endtask
+
+  // Read directions for cluster c of a group. A link is read only where the neighbour is a member or where
+  // there is no neighbour, and the own register file is read where neither link may be.
+  task automatic inner_sources(int c, logic [7:0] members, output logic [1:0] src_a, output logic [1:0] src_b);
+    bit prev_ok;
+    bit next_ok;
+    prev_ok = c == 0 || members[c - 1];
+    next_ok = c == 7 || members[c + 1];
+    src_a = prev_ok ? SRC_PREV : (next_ok ? SRC_NEXT : SRC_OWN);
+    src_b = next_ok ? SRC_NEXT : src_a;
+  endtask
+
+  task automatic restart_alone(logic [7:0] mask);
+    for (int c = 0; c < 8; c++) begin
+      if (mask[c]) begin
+        reg_write(cluster_addr(c, CL_CTRL), 32'h1);
+        wait_status(8'(1 << c), 1'b1, 200);
+      end
+    end
+  endtask
+
+  // Random groups started one after another, with the clusters left out started alone in between, so a
+  // START meets groups that its clusters' previous groups overlap
+  task automatic start_partition_case();
+    int label;
+    logic [7:0] groups [3];
+    logic [7:0] idle;
+    logic [1:0] src_a;
+    logic [1:0] src_b;
+    logic [31:0] status;
+    int order [$];
+    longint start;
+    bench_case = "case D, random groups with idle clusters started alone";
+    for (int round = 0; round < 3; round++) begin
+      groups = '{default: 8'h00};
+      idle = 8'h00;
+      for (int c = 0; c < 8; c++) begin
+        label = $urandom_range(3, 0);
+        if (label == 3) begin
+          idle[c] = 1'b1;
+        end else begin
+          groups[label][c] = 1'b1;
+        end
+      end
+      if (idle == 8'h00 || idle == 8'hFF) begin
+        idle = 8'(1 << $urandom_range(7, 0));
+        foreach (groups[g]) begin
+          groups[g] = groups[g] & ~idle;
+        end
+        if (groups[0] == 8'h00) begin
+          groups[0] = ~idle;
+        end
+      end
+      $display("round %0d: groups 0x%02h 0x%02h 0x%02h, idle 0x%02h", round, groups[0], groups[1], groups[2], idle);
+
+      for (int c = 0; c < 8; c++) begin
+        if (idle[c]) begin
+          send_program(4'(c), halt_kernel(2));
+        end else begin
+          foreach (groups[g]) begin
+            if (groups[g][c]) begin
+              inner_sources(c, groups[g], src_a, src_b);
+            end
+          end
+          send_program(4'(c), ramp_kernel(96, c + 1, $urandom_range(255, 0), src_a, src_b));
+        end
+      end
+      wait_tiles(1000);
+      reg_write(REG_COUNT_CLEAR, {24'h0, ~idle});
+
+      order = '{0, 1, 2};
+      order.shuffle();
+      foreach (order[k]) begin
+        if (groups[order[k]] != 8'h00) begin
+          declare_group(groups[order[k]]);
+          reg_write(REG_START, {24'h0, groups[order[k]]});
+          restart_alone(idle);
+          settle($urandom_range(60, 0));
+        end
+      end
+      start = cycle;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if ((status[15:8] | idle) == 8'hFF) begin
+          break;
+        end
+        if (cycle - start > 3000) begin
+          fail($sformatf("round %0d, the groups do not halt, STATUS 0x%08h", round, status));
+        end
+        restart_alone(idle);
+      end
+      wait_results(500);
+      check_top_state();
+      foreach (groups[g]) begin
+        if (groups[g] != 8'h00) begin
+          check_group_counters(groups[g], 0);
+        end
+      end
+    end
+    bench_case = "";
+  endtask
+
+  // Cluster 1 runs alone with res_tready low until the group stall holds it among its SENDs, and a HALT
+  // then leaves its drain held. A START of {0, 1} must start both from bundle 0 in the same cycle, once
+  // cluster 1 is halted. Both read across their link in every other bundle.
+  task automatic start_held_drain_case();
+    kernel burst;
+    logic [31:0] data;
+    logic [31:0] issued;
+    bit error;
+    bit lost;
+    longint start;
+    bench_case = "case E, START naming a cluster whose drain is held, with an idle one";
+    burst = ramp_burst_kernel(48, 60, 5, 8'h23, SRC_PREV, SRC_NEXT);
+    send_program(4'd1, burst);
+    send_program(4'd0, burst);
+    wait_tiles(500);
+    declare_group(8'h02);
+    reg_write(REG_COUNT_CLEAR, 32'h03);
+    ready_mode = READY_NEVER;
+    settle(8);
+
+    // The model has no group stall, so it is told of this run only once the bundles that issued are known
+    wait_programs_written();
+    apb_access(1'b1, cluster_addr(1, CL_CTRL), 32'h1, data, error, lost);
+    if (error || lost) begin
+      fail("write of CTRL.START failed");
+    end
+    start = cycle;
+    forever begin
+      reg_read(cluster_addr(1, CL_FIFO), data);
+      if (data[4:0] > 5'd8) begin
+        break;
+      end
+      if (cycle - start > 500) begin
+        fail($sformatf("cluster 1 FIFO reads 0x%03h, too few words to hold the cluster", data));
+      end
+    end
+    settle(16);
+    apb_access(1'b1, cluster_addr(1, CL_CTRL), 32'h2, data, error, lost);
+    if (error || lost) begin
+      fail("write of CTRL.HALT failed");
+    end
+    reg_expect(cluster_addr(1, CL_CTRL), 32'h0, "cluster 1 CTRL with its drain held");
+    reg_read(counter_addr(1, COUNT_ISSUE), issued);
+    if (issued <= 50 || issued > 110) begin
+      fail($sformatf("cluster 1 was held after %0d bundles, not among its SENDs", issued));
+    end
+
+    // Clusters 0 and 2 were halted throughout, so the model's reads across both links hold, although it
+    // reports them as outside the group. Cluster 2 stays halted for the group run too.
+    error_flag_cleared[1] = 1'b0;
+    model.start(8'h02);
+    model.run(int'(issued));
+    model.halt(8'h02);
+    model.last_error = "";
+    compare_results();
+
+    declare_group(8'h03);
+    reg_write(REG_COUNT_CLEAR, 32'h03);
+    model_errors_allowed = 1'b1;
+    reg_write(REG_START, 32'h03);
+    model_errors_allowed = 1'b0;
+    settle(32);
+    ready_mode = READY_ALWAYS;
+    wait_status(8'h03, 1'b1, 1000);
+    wait_results(500);
+    check_top_state();
+    check_group_counters(8'h03, 0);
+    check_cluster(0, 1'b1);
+    check_cluster(1, 1'b0);
+    bench_case = "";
+  endtask
+
+  // As case E, with the late member draining after its own HALT bundle. Whether the group stall holds
+  // cluster 0 before, during or after its drain depends on how long its burst is, so bursts grow by one
+  // word until a run of cluster 0 alone is held in the drain. Cluster 0 reads no link, and cluster 1 reads
+  // cluster 0's PE 7 through its own PE 0.
+  task automatic start_halt_drain_case();
+    logic [31:0] control;
+    bit held;
+    bench_case = "case E, START naming a cluster that drains after its HALT bundle, with an idle one";
+    held = 1'b0;
+    for (int words = 9; words <= 24 && !held; words++) begin
+      send_program(4'd0, ramp_burst_kernel(16, words, 7, 8'h11, SRC_PREV, SRC_PREV));
+      send_program(4'd1, ramp_burst_kernel(16, words, 7, 8'h11, SRC_PREV, SRC_PREV));
+      wait_tiles(500);
+      declare_group(8'h01);
+      ready_mode = READY_NEVER;
+      settle(8);
+      reg_write(cluster_addr(0, CL_CTRL), 32'h1);
+      settle(200);
+      reg_read(cluster_addr(0, CL_CTRL), control);
+      if (control[1:0] == 2'b00) begin
+        held = 1'b1;
+        $display("a burst of %0d words holds cluster 0 in its drain", words);
+      end else begin
+        if (control[0]) begin
+          fail($sformatf("a burst of %0d words holds cluster 0 before its HALT bundle, and no shorter one holds its drain",
+                         words));
+        end
+        ready_mode = READY_ALWAYS;
+        wait_status(8'h01, 1'b1, 500);
+        wait_results(500);
+      end
+    end
+    if (!held) begin
+      fail("no burst holds cluster 0 in its drain");
+    end
+
+    declare_group(8'h03);
+    reg_write(REG_COUNT_CLEAR, 32'h03);
+    reg_write(REG_START, 32'h03);
+    settle(32);
+    ready_mode = READY_ALWAYS;
+    wait_status(8'h03, 1'b1, 1000);
+    wait_results(500);
+    check_top_state();
+    check_group_counters(8'h03, 0);
+    check_cluster(0, 1'b0);
+    check_cluster(1, 1'b1);
     bench_case = "";
   endtask
 

@@ -299,8 +299,11 @@ package pea_tb_pkg;
 
   // KERNELS
 
-  function automatic kernel halt_kernel();
+  function automatic kernel halt_kernel(int nops = 0);
     kernel k = new("halt");
+    for (int n = 0; n < nops; n++) begin
+      k.put();
+    end
     k.seq(SEQ_HALT);
     k.put();
     return k;
@@ -1144,6 +1147,70 @@ package pea_tb_pkg;
     k.put();
     k.send(SEND_SUM, 1'b1);
     k.put();
+    k.seq(SEQ_HALT);
+    k.put();
+    return k;
+  endfunction
+
+  // r0 climbs by r2 in every other bundle, and the bundles between take a neighbour's r0 into the sum,
+  // alternately through src_a and src_b. A member that runs a cycle out of step reads a neighbour's r0
+  // one step off, so every word after that differs. Loop body 4 to 12, one word per pass.
+  function automatic kernel ramp_kernel(int passes, int step, int first, logic [1:0] src_a, logic [1:0] src_b);
+    kernel k = new("ramp");
+    k.seq(SEQ_RCLR);
+    k.ldi(2, step);
+    k.wide();
+    k.put();
+    k.ldi(0, first);
+    k.wide();
+    k.put();
+    k.seq(SEQ_SETC0, passes);
+    k.put();
+    k.seq(SEQ_LOOP0, 12);
+    k.put();
+    for (int n = 0; n < 4; n++) begin
+      k.alu(ALU_ADD, 0, 0, 2);
+      k.wide();
+      k.put();
+      k.alu(ALU_MOV, 3, 0, 0, (n % 2 == 0) ? src_a : src_b);
+      k.seq(SEQ_RSUM);
+      k.wide();
+      k.put();
+    end
+    k.send(SEND_SUM);
+    k.put();
+    k.send(SEND_SUM, 1'b1);
+    k.put();
+    k.seq(SEQ_HALT);
+    k.put();
+    return k;
+  endfunction
+
+  // The ramp of ramp_kernel run once through a straight block, then a burst of equal words
+  function automatic kernel ramp_burst_kernel(int bundles, int words, int step, int first, logic [1:0] src_a,
+                                              logic [1:0] src_b);
+    kernel k = new("ramp burst");
+    k.seq(SEQ_RCLR);
+    k.ldi(2, step);
+    k.wide();
+    k.put();
+    k.ldi(0, first);
+    k.wide();
+    k.put();
+    for (int n = 0; n < bundles; n++) begin
+      if (n % 2 == 0) begin
+        k.alu(ALU_ADD, 0, 0, 2);
+      end else begin
+        k.alu(ALU_MOV, 3, 0, 0, (n % 4 == 1) ? src_a : src_b);
+        k.seq(SEQ_RSUM);
+      end
+      k.wide();
+      k.put();
+    end
+    for (int n = 0; n < words; n++) begin
+      k.send(SEND_SUM, n == words - 1);
+      k.put();
+    end
     k.seq(SEQ_HALT);
     k.put();
     return k;
