@@ -1192,7 +1192,7 @@ The reference model in ``model/`` is written from the interface note before the 
    * - ``prog_running``
      - Program beats to a running cluster, ``ERROR`` and ``irq``, kernel result unchanged
    * - ``late_start``
-     - Program, three tiles, then ``START``, and a ``START`` during back-to-back broadcasts
+     - Program, three tiles, then ``START``, and a ``START`` during back-to-back broadcasts. ``START`` to running clusters and to groups whose member drains after a halt, repeated ``START`` of an idle cluster whose last group shared a member with a running group that reads across its link, and random group partitions with idle clusters started alone
    * - ``mask``
      - Masked PEs, stores written whatever the mask
    * - ``illegal``
