@@ -36,3 +36,5 @@ Build and CI times
 - The liberty views for the top's early run skip the derated checks (runs/r17), which keeps that step short.
 
 Run r21 repaired the group record of ``START``, which had recorded the named set even for clusters that ignored the ``START`` because they were running, and timed ``scan_en`` in ``shift``. The top was laid out again from the changed sources. The cluster signed off as before. The top came out with more setup and hold margin than r20 (+36.7 and +10.9 ps), one pin 1.7 ps over its slew limit that a scripted ECO did not mend, and two constraint-structure items of the shift enable that sign-off's ``constrained`` and ``exceptions`` checks reject, so it is open (runs/r21_start_group.rst).
+
+Run r22 mended two faults of the ``START`` group logic that r21 had left. A cluster left behind by a ``START`` kept naming its old partners in its group record, so the hold of its own later ``START`` reached one member of a running group. And a member that took a ``START`` while draining after a halt started after the idle members. The records now partition the clusters, and a group starts only once all its members are halted, in one cycle. The cluster was built again, and the top was laid out again with a second electrical repair at global routing, which took the one slew miss of r21 away. The cluster signed off, and the top is open only on the two ``shift`` constraint items of r21 (runs/r22_start_release.rst).

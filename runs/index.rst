@@ -479,3 +479,36 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r21_flat_timing.rst``
+   * - START release and the top's slew margin: cluster from synthesis
+     - a93f0fd (cluster RTL), 5925a6f (flow)
+     - cluster
+     - sign-off: SIGNOFF PASS
+     - +0.007
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0
+     - 65,179 cells, 54.36%
+     - ``r22_start_release.rst``
+   * - Same run: top laid out again
+     - cc3cda7 (layout), f2825e2 (sign-off)
+     - top
+     - sign-off: SIGNOFF OPEN (two ``shift`` constraint items)
+     - +0.026
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0
+     - 30,564 cells, IR 1.75%
+     - ``r22_start_release.rst``
+   * - Flat timing on the r22 levels
+     - f2825e2
+     - both
+     - flat timing: pass
+     - +0.026
+     - 0
+     - +0.011 (FF)
+     - 
+     - 
+     - 
+     - ``r22_flat_timing.rst``
