@@ -26,6 +26,7 @@ module pea_distributor (
   input  logic         request_read,
   input  logic [5:0]   request_addr,
   input  logic [31:0]  request_wdata,
+  output logic [7:0]   halt_sel,       // clusters sent CTRL.HALT without START this cycle
 
   // TILE WRITE BUS
   output logic         tw_valid,
@@ -160,15 +161,16 @@ module pea_distributor (
   assign error_bad_dest = take_first & bad_dest;
 
   // RUNNING VIEW
-  // A cluster counts as running from the cycle its START is sent until sts_halted shows that it ran,
-  // and while a START that it took waits for the rest of its group
+  // A cluster counts as running from the cycle its START is sent until sts_halted shows that it ran
+  // or a HALT is sent after it, and while a START that it took waits for the rest of its group
   assign start_now = request_valid & !request_read & request_addr == 6'd0 & request_wdata[0] ? request_sel : 8'd0;
+  assign halt_sel  = request_valid & !request_read & request_addr == 6'd0 & request_wdata[1] & !request_wdata[0] ? request_sel : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_pending <= 8'd0;
     end else begin
-      start_pending <= start_now | start_pending & halted;
+      start_pending <= start_now | start_pending & halted & ~halt_sel;
     end
   end
 

@@ -6,6 +6,7 @@ module pea_group_sync (
   input  logic [7:0] sync_req,
   input  logic [7:0] start_sel,       // clusters sent CTRL.START this cycle
   input  logic       start_halt,      // CTRL.HALT in the same write
+  input  logic [7:0] halt_sel,        // clusters sent CTRL.HALT without START this cycle
   input  logic [7:0] busy,            // sts_busy as it reaches the west column
   input  logic [7:0] halted,          // sts_halted as it reaches the west column
   output logic [7:0] sync_go,
@@ -22,12 +23,14 @@ module pea_group_sync (
   logic [7:0][7:0]    member;         // groups once this cycle's echo is recorded
   logic [ECHO:1][7:0] sent;           // named clusters, one stage a cycle
   logic [ECHO:1]      sent_halt;
+  logic [ECHO:1][7:0] stopped;        // clusters named by a HALT alone, one stage a cycle
   logic [ECHO:2][7:0] frozen;         // clusters held while the START is decided
   logic [7:0]         reach;
   logic [7:0]         in_flight;
   logic [7:0]         freeze_new;
   logic [7:0]         freeze;
   logic [7:0]         taken;
+  logic [7:0]         cancel;
   logic [7:0]         undecided;
   logic [7:0]         pending;        // took a START, waiting for the rest of the group
   logic [7:0]         waiting;
@@ -39,10 +42,12 @@ module pea_group_sync (
     if (!rst_n) begin
       sent      <= '0;
       sent_halt <= '0;
+      stopped   <= '0;
       frozen    <= '0;
     end else begin
       sent      <= {sent[ECHO-1:1], start_sel};
       sent_halt <= {sent_halt[ECHO-1:1], start_halt};
+      stopped   <= {stopped[ECHO-1:1], halt_sel};
       frozen    <= {frozen[ECHO-1:2], freeze_new};
     end
   end
@@ -67,11 +72,15 @@ module pea_group_sync (
   // GROUP RECORD
   // A cluster takes a START unless it was running when the START arrived, and always
   // with HALT in the same write. The clusters that take it form its group and leave
-  // every other group, so the records always partition the eight clusters.
-  assign taken = sent[ECHO] & (sent_halt[ECHO] ? 8'hFF : ~busy);
+  // every other group, so the records always partition the eight clusters. A HALT on
+  // its own cancels a START that still waits, and the cluster leaves its group alone.
+  // Both are read at the same stage, so the record sees them in the order the clusters do.
+  assign taken  = sent[ECHO] & (sent_halt[ECHO] ? 8'hFF : ~busy);
+  assign cancel = stopped[ECHO] & pending;
 
   for (genvar c = 0; c < 8; c++) begin : g_group
-    assign member[c] = taken[c] ? taken : group[c] & ~taken;
+    assign member[c] = taken[c]  ? taken :
+                       cancel[c] ? 8'(1 << c) : group[c] & ~taken & ~cancel;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -84,10 +93,12 @@ module pea_group_sync (
 
   // START RELEASE
   // A cluster that took a START stays halted until sync_go. It is raised for a whole
-  // group once every member is halted, and never while a START that names a member is
-  // still on its way to the clusters, since that START could meet the release.
-  assign undecided = start_sel | sent[1] | sent[2] | sent[3] | sent[4];
-  assign waiting   = pending | taken;
+  // group once every member is halted, and never while a START or HALT that names a
+  // member is still on its way to the clusters. sync_go takes as many cycles to reach a
+  // cluster as CTRL does, so a HALT sent in the cycle of a release would meet it there.
+  assign undecided = start_sel | sent[1] | sent[2] | sent[3] | sent[4]
+                   | halt_sel | stopped[1] | stopped[2] | stopped[3] | stopped[4];
+  assign waiting   = pending & ~cancel | taken;
 
   for (genvar c = 0; c < 8; c++) begin : g_release
     assign release_now[c] = waiting[c] & &(halted | ~member[c]) & ~|(undecided & member[c]);

@@ -127,11 +127,12 @@ module pea_sequencer
   assign issue = running & d_valid & ~d_illegal & ~cmd_halt & adv;
   assign swap = issue & wait_pending;
   assign take = fetch_go & f_valid & ~cmd_halt & ~(d_valid & (d_illegal | d_halt));
-  assign start = start_pending & halted & sync_go;
+  assign start = start_pending & halted & sync_go & ~cmd_halt;
   assign stop = halt_now | (running & d_valid & d_illegal) | (issue & d_halt) | (running & overflow);
 
   // A START is kept until the cluster is halted and the top raises sync_go, which it does for
   // the whole group at once, so members that drain and members that were idle start together.
+  // A HALT on its own cancels a START that still waits, also in the cycle of the release.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
@@ -139,6 +140,8 @@ module pea_sequencer
       start_pending <= 1'b0;
     end else if (cmd_start & ~(running & ~cmd_halt)) begin
       start_pending <= 1'b1;
+    end else if (cmd_halt) begin
+      start_pending <= 1'b0;
     end
   end
 

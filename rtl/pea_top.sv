@@ -92,6 +92,7 @@ module pea_top (
   logic [31:0]  request_wdata;
   logic [7:0]   start_sel;
   logic         start_halt;
+  logic [7:0]   halt_sel;
   logic         cfg_valid;
   logic [7:0]   cfg_sel;
   logic         cfg_read;
@@ -255,6 +256,7 @@ module pea_top (
     .request_read       (request_read),
     .request_addr       (request_addr),
     .request_wdata      (request_wdata),
+    .halt_sel           (halt_sel),
     .tw_valid           (tw_valid),
     .tw_sel             (tw_sel),
     .tw_kind            (tw_kind),
@@ -279,6 +281,7 @@ module pea_top (
     .sync_req      (west_sync_req),
     .start_sel     (start_sel),
     .start_halt    (start_halt),
+    .halt_sel      (halt_sel),
     .busy          (west_sts_busy),
     .halted        (west_sts_halted),
     .sync_go       (sync_go),
