@@ -294,7 +294,7 @@ Cluster registers are reached through the top's cluster window. The register bus
      - RO
      - Histogram bins
 
-Other registers read 0 and ignore writes. ``START`` to a running cluster is ignored. It sets the program counter to 0 and clears ``CTRL.error`` and ``CAUSE``, and leaves the tile banks, the address register, the reduction registers and the parameters as they are. A ``START`` takes effect once every cluster of its group is halted, so one that arrives while the cluster drains after a halt waits for the drain, and the other members wait with it. A waiting cluster reads running 0 and halted 1. ``HALT`` stops issue from the cycle after the write is on ``cfg_*``, so at most one bundle issues once it has arrived. Bundles already issued complete, and the cluster reads as halted once they have. With ``START`` and ``HALT`` together, a halted cluster starts, and a running one halts and then starts from address 0. ``CLEAR_ERROR`` clears ``CTRL.error`` and ``CAUSE``. A write of ``PARAM`` while a kernel runs takes effect between two bundles, and which bundle first sees the new value is not defined, so kernels read parameters only while they are stable.
+Other registers read 0 and ignore writes. ``START`` to a running cluster is ignored. It sets the program counter to 0 and clears ``CTRL.error`` and ``CAUSE``, and leaves the tile banks, the address register, the reduction registers and the parameters as they are. A ``START`` takes effect once every cluster of its group is halted, so one that arrives while the cluster drains after a halt waits for the drain, and the other members wait with it. A waiting cluster reads running 0 and halted 1. A ``HALT`` without ``START`` that reaches a waiting cluster cancels its ``START``, also in the cycle of the release. The cluster stays halted, leaves the group of that ``START`` and takes program words again. ``HALT`` stops issue from the cycle after the write is on ``cfg_*``, so at most one bundle issues once it has arrived. Bundles already issued complete, and the cluster reads as halted once they have. With ``START`` and ``HALT`` together, a halted cluster starts, and a running one halts and then starts from address 0. ``CLEAR_ERROR`` clears ``CTRL.error`` and ``CAUSE``. A write of ``PARAM`` while a kernel runs takes effect between two bundles, and which bundle first sees the new value is not defined, so kernels read parameters only while they are stable.
 
 A cluster in an SIMD group that is halted alone returns no credit, so the tile stream stops at its first tile that finds no credit. The other members go on swapping while their tiles arrive and the halted cluster's next bank is full, and then wait. Groups are halted together.
 
@@ -581,7 +581,7 @@ After a core reset both tile banks are free, no bank is active, and the top hold
 Group stall
 ~~~~~~~~~~~
 
-Each cluster drives two levels from its own state. ``sync_full`` is high while the bank that its next ``WAIT`` takes is full. ``sync_req`` is high while its result FIFO (16 words) has fewer than 8 free entries. The top returns ``sync_go``, the AND of ``sync_full`` over the group, and ``sync_hold``, the OR of ``sync_req`` over the group, to every member in the same cycle. A cluster's whole pipeline stalls while ``sync_hold`` is high, and a ``WAIT`` swaps only when ``sync_go`` is high and at least 8 cycles have passed since the cluster's last swap (the time for ``sync_full`` to go round). Swaps and stalls are therefore in the same cycle in every member, and bundle numbers stay equal across the group. A stall freezes every pipeline stage. The prefetch engine, the result FIFO's output and the register bus keep working during a stall. Note that a ``SEND`` issued just before a ``WAIT`` that has to wait stays in the frozen pipeline until the swap or a ``HALT``, so a source must not hold back the next tile until it has seen that word.
+Each cluster drives two levels from its own state. ``sync_full`` is high while the bank that its next ``WAIT`` takes is full. ``sync_req`` is high while its result FIFO (16 words) has fewer than 8 free entries. The top returns ``sync_go``, the AND of ``sync_full`` over the group, and ``sync_hold``, the OR of ``sync_req`` over the group, to every member in the same cycle. To a cluster that has taken a ``START`` and not yet started, ``sync_go`` is instead the release of that ``START``. The top raises it for the whole group in the same cycle once every member is halted, and the cluster starts in the first cycle in which it is halted and ``sync_go`` is high. A cluster's whole pipeline stalls while ``sync_hold`` is high, and a ``WAIT`` swaps only when ``sync_go`` is high and at least 8 cycles have passed since the cluster's last swap (the time for ``sync_full`` to go round). Swaps and stalls are therefore in the same cycle in every member, and bundle numbers stay equal across the group. A stall freezes every pipeline stage. The prefetch engine, the result FIFO's output and the register bus keep working during a stall. Note that a ``SEND`` issued just before a ``WAIT`` that has to wait stays in the frozen pipeline until the swap or a ``HALT``, so a source must not hold back the next tile until it has seen that word.
 
 Result words
 ~~~~~~~~~~~~
@@ -659,7 +659,7 @@ All ports are on ``clk``. Every input is registered in the cluster and every out
    * - ``sync_go``, ``sync_hold``
      - in
      - 1, 1
-     - Group swap permission and group hold
+     - Group swap permission, or the release of a taken ``START``, and group hold
    * - ``chain_prev_in``, ``chain_prev_out``
      - in, out
      - 32, 32
