@@ -20,7 +20,8 @@ module pea_group_sync (
   localparam int ECHO = 5;
 
   logic [7:0][7:0]    group;
-  logic [7:0][7:0]    member;         // groups once this cycle's echo is recorded
+  logic [7:0][7:0]    current;        // groups once this cycle's echo is recorded
+  logic [7:0][7:0]    member;         // groups once this cycle's release is recorded too
   logic [ECHO:1][7:0] sent;           // named clusters, one stage a cycle
   logic [ECHO:1]      sent_halt;
   logic [ECHO:1][7:0] stopped;        // clusters named by a HALT alone, one stage a cycle
@@ -31,6 +32,7 @@ module pea_group_sync (
   logic [7:0]         freeze;
   logic [7:0]         taken;
   logic [7:0]         cancel;
+  logic [7:0]         leave;          // cancelled clusters of a group that starts now
   logic [7:0]         undecided;
   logic [7:0]         pending;        // took a START, waiting for the rest of the group
   logic [7:0]         waiting;
@@ -73,14 +75,16 @@ module pea_group_sync (
   // A cluster takes a START unless it was running when the START arrived, and always
   // with HALT in the same write. The clusters that take it form its group and leave
   // every other group, so the records always partition the eight clusters. A HALT on
-  // its own cancels a START that still waits, and the cluster leaves its group alone.
-  // Both are read at the same stage, so the record sees them in the order the clusters do.
+  // its own cancels a START that still waits. Both are read at the same stage, so the
+  // records see them in the order the clusters do. A cancelled cluster stays in the
+  // group, which still waits until it is halted, and leaves when the others start.
   assign taken  = sent[ECHO] & (sent_halt[ECHO] ? 8'hFF : ~busy);
   assign cancel = stopped[ECHO] & pending;
 
   for (genvar c = 0; c < 8; c++) begin : g_group
-    assign member[c] = taken[c]  ? taken :
-                       cancel[c] ? 8'(1 << c) : group[c] & ~taken & ~cancel;
+    assign current[c] = taken[c] ? taken : group[c] & ~taken;
+    assign leave[c]   = ~waiting[c] & |(release_now & current[c]);
+    assign member[c]  = leave[c] ? 8'(1 << c) : current[c] & ~leave;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -101,7 +105,7 @@ module pea_group_sync (
   assign waiting   = pending & ~cancel | taken;
 
   for (genvar c = 0; c < 8; c++) begin : g_release
-    assign release_now[c] = waiting[c] & &(halted | ~member[c]) & ~|(undecided & member[c]);
+    assign release_now[c] = waiting[c] & &(halted | ~current[c]) & ~|(undecided & current[c]);
   end
 
   always_ff @(posedge clk) begin
