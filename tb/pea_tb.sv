@@ -589,17 +589,22 @@ module pea_tb;
     model_step();
   endfunction
 
-  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+  // The model is not told of this write, for stimulus whose effect it cannot time
+  task automatic write_unmirrored(logic [11:0] addr, logic [31:0] data);
     logic [31:0] rdata;
     bit error;
     bit lost;
-    if (addr == REG_START || (addr >= 12'h800 && addr[7:2] == CL_CTRL && data[0])) begin
-      wait_programs_written();
-    end
     apb_access(1'b1, addr, data, rdata, error, lost);
     if (lost || error) begin
       fail($sformatf("write of 0x%08h to 0x%03h %s", data, addr, lost ? "was abandoned" : "got pslverr"));
     end
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    if (addr == REG_START || (addr >= 12'h800 && addr[7:2] == CL_CTRL && data[0])) begin
+      wait_programs_written();
+    end
+    write_unmirrored(addr, data);
     mirror_write(addr, data);
   endtask
 
@@ -1556,14 +1561,14 @@ module pea_tb;
 
   // A start that must pass a tile stalled for credits, a start written during back-to-back broadcasts, then
   // STARTs that meet a running cluster or one still draining after a HALT, STARTs whose hold must reach
-  // whole groups, and groups whose late member is still draining
+  // whole groups, groups whose late member is still draining, and HALTs that meet a waiting START
   task automatic test_late_start();
     int unsigned active;
     int unsigned issue;
     int unsigned stall;
     int done_before;
     int stuck_beat;
-    watchdog_cycles = 32000;
+    watchdog_cycles = 40000;
     boot();
 
     // Program, three tiles, then START. The third tile waits for a bank that only the kernel frees.
@@ -1625,6 +1630,7 @@ module pea_tb;
     start_partition_case();
     start_held_drain_case();
     start_halt_drain_case();
+    halt_waiting_start_case();
   endtask
 
   // Cluster 6 runs alone when the START register names it with cluster 7. It must keep its group of one and
@@ -2026,6 +2032,121 @@ module pea_tb;
     check_group_counters(8'h03, 0);
     check_cluster(0, 1'b0);
     check_cluster(1, 1'b1);
+    bench_case = "";
+  endtask
+
+  // Cluster 2 is held in its drain as in case E, and a START of {2, 3} waits for it. A HALT of both, by the
+  // HALT register in the first round and through both windows in the second, cancels that START, so
+  // neither cluster may run once the drain ends. Both must then take a new program and run it as a group.
+  task automatic halt_waiting_start_case();
+    kernel burst;
+    logic [1:0] src_a;
+    logic [1:0] src_b;
+    logic [31:0] data;
+    logic [31:0] held_issue;    // cluster 2 once its HALT is in
+    logic [31:0] waiter_issue;  // cluster 3 before the START
+    logic [31:0] held_after;
+    logic [31:0] waiter_after;
+    burst = ramp_burst_kernel(48, 60, 3, 8'h31, SRC_PREV, SRC_NEXT);
+    for (int round = 0; round < 2; round++) begin
+      bench_case = (round == 0) ? "case F, HALT register meeting a START that waits for a held drain"
+                                : "case F, window HALTs meeting a START that waits for a held drain";
+      ready_mode = READY_ALWAYS;
+      send_program(4'd2, burst);
+      send_program(4'd3, burst);
+      wait_tiles(500);
+      declare_group(8'h04);
+      reg_write(REG_COUNT_CLEAR, 32'h0C);
+      ready_mode = READY_NEVER;
+      settle(8);
+
+      // The model is told of cluster 2's run once the bundles that issued are known, and never of the
+      // START that the HALT cancels
+      wait_programs_written();
+      write_unmirrored(cluster_addr(2, CL_CTRL), 32'h1);
+      settle(400);
+      reg_read(cluster_addr(2, CL_FIFO), data);
+      if (data[4:0] <= 5'd8) begin
+        fail($sformatf("cluster 2 FIFO reads 0x%03h, too few words to hold the cluster", data));
+      end
+      reg_expect(cluster_addr(2, CL_CTRL), 32'h1, "cluster 2 CTRL with the group hold up");
+
+      // Drain held
+      write_unmirrored(cluster_addr(2, CL_CTRL), 32'h2);
+      reg_expect(cluster_addr(2, CL_CTRL), 32'h0, "cluster 2 CTRL with its drain held");
+      reg_read(counter_addr(2, COUNT_ISSUE), held_issue);
+      if (held_issue <= 50 || held_issue > 110) begin
+        fail($sformatf("cluster 2 was held after %0d bundles, not among its SENDs", held_issue));
+      end
+
+      // START waiting for the drain
+      reg_read(counter_addr(3, COUNT_ISSUE), waiter_issue);
+      write_unmirrored(REG_START, 32'h0C);
+      reg_expect(cluster_addr(3, CL_CTRL), 32'h2, "cluster 3 CTRL with its START waiting");
+      reg_expect(cluster_addr(2, CL_CTRL), 32'h0, "cluster 2 CTRL with its drain held and a START waiting");
+
+      if (round == 0) begin
+        write_unmirrored(REG_HALT, 32'h0C);
+      end else begin
+        write_unmirrored(cluster_addr(2, CL_CTRL), 32'h2);
+        write_unmirrored(cluster_addr(3, CL_CTRL), 32'h2);
+      end
+
+      // Drain released, then time for a wrongly released kernel to run to its HALT
+      ready_mode = READY_ALWAYS;
+      wait_status(8'h0C, 1'b1, 1000);
+      settle(600);
+      reg_read(counter_addr(2, COUNT_ISSUE), held_after);
+      if (held_after > held_issue + 1) begin
+        fail($sformatf("cluster 2 ISSUE reads %0d after its drain, %0d once its HALT was in, so the cancelled START ran",
+                       held_after, held_issue));
+      end
+      reg_read(counter_addr(3, COUNT_ISSUE), waiter_after);
+      if (waiter_after > waiter_issue + 1) begin
+        fail($sformatf("cluster 3 ISSUE reads %0d after cluster 2's drain, %0d before the START, so the cancelled START ran",
+                       waiter_after, waiter_issue));
+      end
+      reg_expect(cluster_addr(2, CL_CTRL), 32'h2, "cluster 2 CTRL after its drain");
+      reg_expect(cluster_addr(3, CL_CTRL), 32'h2, "cluster 3 CTRL after cluster 2's drain");
+
+      // Clusters 1 and 3 were halted throughout cluster 2's run, so the model's reads across both
+      // links hold, although it reports them as outside the group. A bundle that cluster 3 issued before
+      // the HALT came from address 0.
+      error_flag_cleared[2] = 1'b0;
+      model.start(8'h04);
+      model.run(int'(held_after));
+      model.halt(8'h04);
+      if (waiter_after > waiter_issue) begin
+        error_flag_cleared[3] = 1'b0;
+        model.start(8'h08);
+        model.run(int'(waiter_after - waiter_issue));
+        model.halt(8'h08);
+      end
+      model.last_error = "";
+      compare_results();
+      wait_results(500);
+      check_top_state();
+      check_cluster(2, 1'b0);
+      check_cluster(3, 1'b0);
+
+      // PROG_RUNNING is cleared first, so the read after the load shows that load alone
+      reg_write(REG_ERROR, 32'h100);
+      for (int c = 2; c < 4; c++) begin
+        inner_sources(c, 8'h0C, src_a, src_b);
+        send_program(4'(c), ramp_kernel(24, c + 1, 8'h17, src_a, src_b));
+      end
+      wait_tiles(500);
+      reg_expect(REG_ERROR, expected_error(), "ERROR after programs for the clusters whose START was cancelled");
+      declare_group(8'h0C);
+      reg_write(REG_COUNT_CLEAR, 32'h0C);
+      reg_write(REG_START, 32'h0C);
+      wait_status(8'h0C, 1'b1, 1000);
+      wait_results(500);
+      check_top_state();
+      check_group_counters(8'h0C, 0);
+      check_cluster(2, 1'b1);
+      check_cluster(3, 1'b0);
+    end
     bench_case = "";
   endtask
 
