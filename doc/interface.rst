@@ -294,7 +294,7 @@ Cluster registers are reached through the top's cluster window. The register bus
      - RO
      - Histogram bins
 
-Other registers read 0 and ignore writes. ``START`` to a running cluster is ignored. It sets the program counter to 0 and clears ``CTRL.error`` and ``CAUSE``, and leaves the tile banks, the address register, the reduction registers and the parameters as they are. A ``START`` takes effect once every cluster of its group is halted, so one that arrives while the cluster drains after a halt waits for the drain, and the other members wait with it. A waiting cluster reads running 0 and halted 1. A ``HALT`` without ``START`` that reaches a waiting cluster cancels its ``START``, also in the cycle of the release. The cluster stays halted, leaves the group of that ``START`` and takes program words again. ``HALT`` stops issue from the cycle after the write is on ``cfg_*``, so at most one bundle issues once it has arrived. Bundles already issued complete, and the cluster reads as halted once they have. With ``START`` and ``HALT`` together, a halted cluster starts, and a running one halts and then starts from address 0. ``CLEAR_ERROR`` clears ``CTRL.error`` and ``CAUSE``. A write of ``PARAM`` while a kernel runs takes effect between two bundles, and which bundle first sees the new value is not defined, so kernels read parameters only while they are stable.
+Other registers read 0 and ignore writes. ``START`` to a running cluster is ignored. It sets the program counter to 0 and clears ``CTRL.error`` and ``CAUSE``, and leaves the tile banks, the address register, the reduction registers and the parameters as they are. A ``START`` takes effect once every cluster of its group is halted, so one that arrives while the cluster drains after a halt waits for the drain, and the other members wait with it. A waiting cluster reads running 0 and halted 1. A ``HALT`` without ``START`` that reaches a waiting cluster cancels its ``START``, also in the cycle of the release. The cluster stays halted and takes program words again. The other clusters of that ``START`` still wait until it is halted, and then start without it. ``HALT`` stops issue from the cycle after the write is on ``cfg_*``, so at most one bundle issues once it has arrived. Bundles already issued complete, and the cluster reads as halted once they have. With ``START`` and ``HALT`` together, a halted cluster starts, and a running one halts and then starts from address 0. ``CLEAR_ERROR`` clears ``CTRL.error`` and ``CAUSE``. A write of ``PARAM`` while a kernel runs takes effect between two bundles, and which bundle first sees the new value is not defined, so kernels read parameters only while they are stable.
 
 A cluster in an SIMD group that is halted alone returns no credit, so the tile stream stops at its first tile that finds no credit. The other members go on swapping while their tiles arrive and the halted cluster's next bank is full, and then wait. Groups are halted together.
 

@@ -147,7 +147,7 @@ Top level
 ---------
 
 - **Tile input slice.** A one-beat register at the west pins takes ``tile_*``. ``tile_tready`` comes from a flop, which the distributor sets from the credits, ``tile_tvalid`` and ``tile_tlast``, and, for a first beat that waits at the pins, from its ``tile_tdest`` and ``tile_tuser`` registered in the cycle before. No path runs from an input pin to an output pin, and the ready flop's input cone holds no destination decode (the admission path missed setup by 26 ps in the top's sign-off and by 84 ps in flat timing while it did, runs/r13). A beat of a tile without a credit is therefore never taken, and a second slice entry could never fill. The slice adds no cycle to the broadcast latency, which counts from the distributor's register.
-- **Tile distributor.** Holds a two-bit credit count per cluster (2 after reset), starts a tile when every addressed cluster has a credit and then takes one from each. The credits leave the counts in the cycle after the tile's first beat, from its registered destination mask, so no input pin reaches the counts (while one did, the path from ``tile_tuser`` missed setup by 58 ps in the flow's report on the routed top of runs/r14), and admission in the cycle of the take allows for them. A broadcast latches ``ENABLE`` at its first beat. Once started, a tile moves at one beat per cycle, and ``tw_row`` counts beats modulo 256. It treats a cluster as running from the cycle it sends ``CTRL.START`` until ``sts_halted`` returns or a ``HALT`` follows, and from the cycle the cluster's ``START`` is decided until ``sts_halted`` shows that it ran or a ``HALT`` cancels it, and drops program beats for running clusters with ``ERROR.PROG_RUNNING``. It also drives the register bus (``cfg_*``) for the APB block, records the groups and computes ``sync_go`` and ``sync_hold``. The records partition the eight clusters. A ``START`` changes the group of exactly the named clusters that take it, to the set of those clusters, and removes them from every other record. Each ``START`` runs down a five-stage pipe beside its path to the clusters, and in its fifth cycle each named cluster's ``sts_busy`` from the cycle the ``START`` arrived is back in the west column: a cluster that was not running then, or that got ``HALT`` in the same write, took it. Until then the named clusters and the members of their groups are held with ``sync_hold`` high and ``sync_go`` low, and a ``START`` that meets one still undecided also holds the clusters held for that one, so every group stalls as one whichever way each ``START`` went. A cluster that took a ``START`` waits, halted, for ``sync_go``. The distributor raises it for the whole group in one cycle once every member's ``sts_halted`` is back high and no ``START`` that names a member is in its first four cycles in the pipe, since such a ``START`` could reach a member in the cycle of the release. A ``HALT`` without ``START`` runs down a pipe of its own beside the ``START``'s and holds the release of its named clusters' groups in the same way. In its fifth cycle it cancels the ``START`` of every named cluster that still waits, which leaves its group as a group of one, so the records see ``START`` and ``HALT`` in the order the clusters do. The release reaches a cluster in as many cycles as ``CTRL`` does, and the cluster drops a waiting ``START`` on ``HALT``, also in the cycle of the release. A member that drained after a halt and a member that was idle therefore start in the same cycle. An idle group starts five cycles after the ``START`` reaches it and issues its first bundle three cycles after that.
+- **Tile distributor.** Holds a two-bit credit count per cluster (2 after reset), starts a tile when every addressed cluster has a credit and then takes one from each. The credits leave the counts in the cycle after the tile's first beat, from its registered destination mask, so no input pin reaches the counts (while one did, the path from ``tile_tuser`` missed setup by 58 ps in the flow's report on the routed top of runs/r14), and admission in the cycle of the take allows for them. A broadcast latches ``ENABLE`` at its first beat. Once started, a tile moves at one beat per cycle, and ``tw_row`` counts beats modulo 256. It treats a cluster as running from the cycle it sends ``CTRL.START`` until ``sts_halted`` returns or a ``HALT`` follows, and from the cycle the cluster's ``START`` is decided until ``sts_halted`` shows that it ran or a ``HALT`` cancels it, and drops program beats for running clusters with ``ERROR.PROG_RUNNING``. It also drives the register bus (``cfg_*``) for the APB block, records the groups and computes ``sync_go`` and ``sync_hold``. The records partition the eight clusters. A ``START`` changes the group of exactly the named clusters that take it, to the set of those clusters, and removes them from every other record. Each ``START`` runs down a five-stage pipe beside its path to the clusters, and in its fifth cycle each named cluster's ``sts_busy`` from the cycle the ``START`` arrived is back in the west column: a cluster that was not running then, or that got ``HALT`` in the same write, took it. Until then the named clusters and the members of their groups are held with ``sync_hold`` high and ``sync_go`` low, and a ``START`` that meets one still undecided also holds the clusters held for that one, so every group stalls as one whichever way each ``START`` went. A cluster that took a ``START`` waits, halted, for ``sync_go``. The distributor raises it for the whole group in one cycle once every member's ``sts_halted`` is back high and no ``START`` that names a member is in its first four cycles in the pipe, since such a ``START`` could reach a member in the cycle of the release. A ``HALT`` without ``START`` runs down a pipe of its own beside the ``START``'s and holds the release of its named clusters' groups in the same way. In its fifth cycle it cancels the ``START`` of every named cluster that still waits, so the records see ``START`` and ``HALT`` in the order the clusters do. A cancelled cluster stays in its group, which waits until it is halted, and becomes a group of one in the cycle the other members are released. The release reaches a cluster in as many cycles as ``CTRL`` does, and the cluster drops a waiting ``START`` on ``HALT``, also in the cycle of the release. A member that drained after a halt and a member that was idle therefore start in the same cycle. An idle group starts five cycles after the ``START`` reaches it and issues its first bundle three cycles after that.
 - **Broadcast stations.** Two register stations in the horizontal channel, one serving clusters 0, 1, 6 and 7 and one serving 2, 3, 4 and 5. Every signal between the west column and a cluster passes one station register, in both directions. Toward the clusters these are the tile write, the register bus, ``rs_credit``, ``sync_go``, ``sync_hold`` and the core reset. Toward the west column they are the results, ``tw_credit``, the status strobes and the sync levels.
 - **Result collector.** Keeps a two-word slot per cluster, matching its credits, and a one-word response slot that is always free because the APB block has one read outstanding. In pass mode it takes one word at a time, round robin over the clusters with a word, and never waits for a last flag. In the reduce modes it waits for a word from every cluster of ``COLLECT[15:8]``, adds them as signed 32-bit numbers into 64 bits or takes their signed maximum, registers the result and tags it ``res_tid`` 8.
 - **Result output slice.** A buffer at the east end of the horizontal channel registers ``res_*`` at the east pins, so ``res_tready`` is registered there. It holds four beats and lowers its ready at two, because the collector registers the ready once more before it sends.
