@@ -24,6 +24,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# CLUSTER-PORT BENCH
+# Register writes reach one cluster's ports here in spacings that the top's APB never makes.
+[[extra_bench]]
+top = "pea_cluster_tb"
+files = ["model/pea_model_pkg.sv", "tb/pea_cluster_tb.sv"]
+plusargs = ["+test=smoke", "+test=halt_start"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
