@@ -1561,14 +1561,15 @@ module pea_tb;
 
   // A start that must pass a tile stalled for credits, a start written during back-to-back broadcasts, then
   // STARTs that meet a running cluster or one still draining after a HALT, STARTs whose hold must reach
-  // whole groups, groups whose late member is still draining, and HALTs that meet a waiting START
+  // whole groups, groups whose late member is still draining, and HALTs that meet a waiting START, of the
+  // whole group or of the draining member alone
   task automatic test_late_start();
     int unsigned active;
     int unsigned issue;
     int unsigned stall;
     int done_before;
     int stuck_beat;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 45000;
     boot();
 
     // Program, three tiles, then START. The third tile waits for a bank that only the kernel frees.
@@ -1631,6 +1632,7 @@ module pea_tb;
     start_held_drain_case();
     start_halt_drain_case();
     halt_waiting_start_case();
+    halt_waiting_member_case();
   endtask
 
   // Cluster 6 runs alone when the START register names it with cluster 7. It must keep its group of one and
@@ -2147,6 +2149,118 @@ module pea_tb;
       check_cluster(2, 1'b1);
       check_cluster(3, 1'b0);
     end
+    bench_case = "";
+  endtask
+
+  // As case F, with the HALT sent to cluster 2 alone. It cancels cluster 2's START, but cluster 3 must go on
+  // waiting until cluster 2 is halted, and then run its own kernel as a group of one. Cluster 3's kernel
+  // reads no link, so it gives the same words whenever it starts.
+  task automatic halt_waiting_member_case();
+    kernel burst;
+    kernel solo;
+    logic [1:0] src_a;
+    logic [1:0] src_b;
+    logic [31:0] data;
+    logic [31:0] held_issue;    // cluster 2 once its HALT is in
+    logic [31:0] waiter_issue;  // cluster 3 before the START
+    logic [31:0] waiter_held;   // cluster 3 while cluster 2 still drains
+    logic [31:0] held_after;
+    int unsigned active;
+    int unsigned issue;
+    int unsigned stall;
+    bench_case = "case G, HALT of one member meeting a START that waits for its held drain";
+    burst = ramp_burst_kernel(48, 60, 3, 8'h31, SRC_PREV, SRC_NEXT);
+    inner_sources(3, 8'h08, src_a, src_b);
+    solo = ramp_kernel(6, 9, 8'h2B, src_a, src_b);
+    ready_mode = READY_ALWAYS;
+    send_program(4'd2, burst);
+    send_program(4'd3, solo);
+    wait_tiles(500);
+    declare_group(8'h04);
+    reg_write(REG_COUNT_CLEAR, 32'h0C);
+    ready_mode = READY_NEVER;
+    settle(8);
+
+    // The model is told of both runs only once cluster 2 is halted
+    wait_programs_written();
+    write_unmirrored(cluster_addr(2, CL_CTRL), 32'h1);
+    settle(400);
+    reg_read(cluster_addr(2, CL_FIFO), data);
+    if (data[4:0] <= 5'd8) begin
+      fail($sformatf("cluster 2 FIFO reads 0x%03h, too few words to hold the cluster", data));
+    end
+    reg_expect(cluster_addr(2, CL_CTRL), 32'h1, "cluster 2 CTRL with the group hold up");
+
+    // Drain held
+    write_unmirrored(cluster_addr(2, CL_CTRL), 32'h2);
+    reg_expect(cluster_addr(2, CL_CTRL), 32'h0, "cluster 2 CTRL with its drain held");
+    reg_read(counter_addr(2, COUNT_ISSUE), held_issue);
+    if (held_issue <= 50 || held_issue > 110) begin
+      fail($sformatf("cluster 2 was held after %0d bundles, not among its SENDs", held_issue));
+    end
+
+    // START waiting for the drain
+    reg_read(counter_addr(3, COUNT_ISSUE), waiter_issue);
+    write_unmirrored(REG_START, 32'h0C);
+    reg_expect(cluster_addr(3, CL_CTRL), 32'h2, "cluster 3 CTRL with its START waiting");
+
+    // HALT of cluster 2 alone
+    write_unmirrored(cluster_addr(2, CL_CTRL), 32'h2);
+    settle(400);
+    reg_read(counter_addr(3, COUNT_ISSUE), waiter_held);
+    if (waiter_held != waiter_issue) begin
+      fail($sformatf("cluster 3 ISSUE reads %0d with cluster 2 still draining, %0d before the START, so cluster 3 started before cluster 2 was halted",
+                     waiter_held, waiter_issue));
+    end
+    reg_expect(cluster_addr(2, CL_CTRL), 32'h0, "cluster 2 CTRL with its drain still held");
+    reg_expect(cluster_addr(3, CL_CTRL), 32'h2, "cluster 3 CTRL with cluster 2 still draining");
+
+    // Drain released. Cluster 3 starts and runs to its HALT, and a wrongly started cluster 2 would run
+    // far past its count in the same time.
+    ready_mode = READY_ALWAYS;
+    wait_status(8'h04, 1'b1, 1000);
+    settle(600);
+    reg_read(counter_addr(2, COUNT_ISSUE), held_after);
+    if (held_after > held_issue + 1) begin
+      fail($sformatf("cluster 2 ISSUE reads %0d after its drain, %0d once its HALT was in, so the cancelled START ran",
+                     held_after, held_issue));
+    end
+
+    // Cluster 3 was halted throughout cluster 2's run, as in case F, and cluster 2 is halted throughout
+    // cluster 3's
+    error_flag_cleared[2] = 1'b0;
+    model.start(8'h04);
+    model.run(int'(held_after));
+    model.halt(8'h04);
+    model.last_error = "";
+    compare_results();
+    declare_group(8'h08);
+    error_flag_cleared[3] = 1'b0;
+    model.start(8'h08);
+    model_step();
+    wait_results(500);
+    reg_expect(cluster_addr(2, CL_CTRL), 32'h2, "cluster 2 CTRL after its drain");
+    reg_expect(cluster_addr(3, CL_CTRL), 32'h2, "cluster 3 CTRL after its run");
+    check_top_state();
+    read_counters(2, active, issue, stall);
+    read_counters(3, active, issue, stall);
+    check_cluster(2, 1'b0);
+    check_cluster(3, 1'b1);
+
+    // New program for cluster 2 alone
+    reg_write(REG_ERROR, 32'h100);
+    inner_sources(2, 8'h04, src_a, src_b);
+    send_program(4'd2, ramp_kernel(4, 5, 8'h62, src_a, src_b));
+    wait_tiles(500);
+    reg_expect(REG_ERROR, expected_error(), "ERROR after a program for the cluster whose START was cancelled");
+    declare_group(8'h04);
+    reg_write(REG_COUNT_CLEAR, 32'h04);
+    reg_write(cluster_addr(2, CL_CTRL), 32'h1);
+    wait_status(8'h04, 1'b1, 500);
+    wait_results(500);
+    check_top_state();
+    check_group_counters(8'h04, 0);
+    check_cluster(2, 1'b1);
     bench_case = "";
   endtask
 
