@@ -1,5 +1,6 @@
 # FILL, EXTRACTION AND HAND-OFF FILES
-# In: route.odb. Out: final.odb, final.def, final.v, final_<corner>.spef, final/*.rpt.
+# In: route.odb, or eco.odb where a level has a setup ECO. Out: final.odb, final.def, final.v,
+# final.spef, final/*.rpt.
 source [file dirname [info script]]/common.tcl
 backend_read 1
 

@@ -1,0 +1,125 @@
+# SETUP ECO ON THE ROUTED DATABASE
+# In: route.odb. Out: eco.odb, eco/swaps.rpt, eco/summary.txt.
+# The cells of the setup paths that miss ECO_SETUP_MARGIN take the SLVT twin of their
+# master. The twins share the footprint and the pins, so no cell moves and no wire
+# changes, and the extracted parasitics stay valid. A swap on a hold path that falls
+# under ECO_HOLD_MARGIN at either corner is undone.
+source [file dirname [info script]]/common.tcl
+backend_read 1
+
+# SLVT LIBRARIES
+read_lef -library $::env(ECO_LEF)
+foreach lib $::env(ECO_LIBERTY) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_LIBERTY_FAST) {
+  read_liberty -corner fast $lib
+}
+
+# PARASITICS OF THE ROUTED WIRES
+file mkdir eco
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef eco/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner eco/route.spef
+}
+
+proc eco_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$twin]
+  if {![llength $cells]} {
+    return ""
+  }
+  return [lindex $cells 0]
+}
+
+proc eco_instances {path_ends} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [lsearch -exact $found $inst] < 0} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set before_setup [sta::worst_slack -corner slow -max]
+set before_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+
+# SWAPS
+set swapped [dict create]
+for {set round 0} {$round < 30} {incr round} {
+  set misses [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+    -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $misses]} {
+    break
+  }
+  set count 0
+  foreach inst [eco_instances $misses] {
+    set twin [eco_twin $inst]
+    if {$twin ne "" && ![dict exists $swapped [$inst getName]]} {
+      dict set swapped [$inst getName] [[$inst getMaster] getName]
+      replace_cell [get_cells [$inst getName]] $twin
+      incr count
+    }
+  }
+  puts "ECO round $round: [llength $misses] endpoints under the margin, $count cells swapped"
+  if {!$count} {
+    break
+  }
+}
+
+# HOLD
+# A swap on a hold path under the margin goes back to its master.
+for {set round 0} {$round < 10} {incr round} {
+  set count 0
+  foreach corner {slow fast} {
+    set misses [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+      -group_path_count 500 -endpoint_path_count 1]
+    foreach inst [eco_instances $misses] {
+      set name [$inst getName]
+      if {[dict exists $swapped $name] && [dict get $swapped $name] ne ""} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+        dict set swapped $name ""
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    break
+  }
+}
+
+# REPORTS
+set out [open eco/swaps.rpt w]
+set kept 0
+dict for {name master} $swapped {
+  if {$master ne ""} {
+    set inst [[ord::get_db_block] findInst $name]
+    puts $out [format "%-70s %-28s %s" $name $master [[$inst getMaster] getName]]
+    incr kept
+  }
+}
+close $out
+set after_setup [sta::worst_slack -corner slow -max]
+set after_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+set out [open eco/summary.txt w]
+puts $out [format "setup_wns_ps_before %.1f" $before_setup]
+puts $out [format "setup_wns_ps_after %.1f" $after_setup]
+puts $out [format "hold_wns_ps_before %.1f" $before_hold]
+puts $out [format "hold_wns_ps_after %.1f" $after_hold]
+puts $out "cells_swapped $kept"
+close $out
+report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > eco/paths_max.rpt
+write_db eco.odb
