@@ -103,7 +103,7 @@ flat-timing: $(FINAL_NETLISTS) $(TOP_BUILD)/final.spef $(CLUSTER_BUILD)/final.sp
 # constraints. Each is timed here before and after it is applied on the routed top.
 exception-use: $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_SDC) $(TOP_SHIFT_SDC)
 	$(call own_script,exception_use,scripts/exception_use/run pea_top $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
-	  $(TOP_SDC) $(TOP_SHIFT_SDC) shift $(TOP_LIBERTY))
+	  $(TOP_SDC) $(TOP_SHIFT_SDC) shift $(TOP_FINAL_LIBERTY))
 
 # INTEGRATION NOTES
 # The pin and clock tables of doc/integration.rst, from the final databases. The
