@@ -1,5 +1,6 @@
 # SETUP ECO ON THE ROUTED DATABASE
-# In: route.odb. Out: eco.odb, eco/swaps.rpt, eco/summary.txt.
+# In: route.odb and its parasitics (ECO_SPEF, from extract.tcl). Out: eco.odb,
+# eco/swaps.rpt, eco/summary.txt.
 # The cells of the setup paths that miss ECO_SETUP_MARGIN take the SLVT twin of their
 # master. The twins share the footprint and the pins, so no cell moves and no wire
 # changes, and the extracted parasitics stay valid. A swap on a hold path that falls
@@ -18,11 +19,8 @@ foreach lib $::env(ECO_LIBERTY_FAST) {
 
 # PARASITICS OF THE ROUTED WIRES
 file mkdir eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef eco/route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner eco/route.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc eco_twin {inst} {
