@@ -38,3 +38,5 @@ Build and CI times
 Run r21 repaired the group record of ``START``, which had recorded the named set even for clusters that ignored the ``START`` because they were running, and timed ``scan_en`` in ``shift``. The top was laid out again from the changed sources. The cluster signed off as before. The top came out with more setup and hold margin than r20 (+36.7 and +10.9 ps), one pin 1.7 ps over its slew limit that a scripted ECO did not mend, and two constraint-structure items of the shift enable that sign-off's ``constrained`` and ``exceptions`` checks reject, so it is open (runs/r21_start_group.rst).
 
 Run r22 mended two faults of the ``START`` group logic that r21 had left. A cluster left behind by a ``START`` kept naming its old partners in its group record, so the hold of its own later ``START`` reached one member of a running group. And a member that took a ``START`` while draining after a halt started after the idle members. The records now partition the clusters, and a group starts only once all its members are halted, in one cycle. The cluster was built again, and the top was laid out again with a second electrical repair at global routing, which took the one slew miss of r21 away. The cluster signed off, and the top is open only on the two ``shift`` constraint items of r21 (runs/r22_start_release.rst).
+
+Run r23 made a ``HALT`` cancel a ``START`` that still waits for its group. The cluster drops the waiting ``START``, also in the cycle of its release, and the top's group logic reads the ``HALT`` at the same stage as a ``START``, so its records and program filter follow the cluster. A cancelled cluster stays in its group until the other members start, because a ``START`` takes effect only once every cluster of its group is halted. The cluster was built again and signed off. The top's detailed routing left setup 28.4 ps short, and a new ECO stage on the routed database swapped 268 cells of the failing paths to their SLVT twins, which moved no cell and no wire (runs/r23_halt_cancel.rst).

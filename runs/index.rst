@@ -512,3 +512,47 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r22_flat_timing.rst``
+   * - HALT of a waiting START: cluster from synthesis
+     - 89a3d51 (cluster RTL), f7c430b (sign-off)
+     - cluster
+     - sign-off: SIGNOFF PASS
+     - +0.013
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0
+     - 65,514 cells, 54.42%
+     - ``r23_halt_cancel.rst``
+   * - Same run: top laid out again, before its ECO
+     - 76e6a4a (top RTL), aab4a52 (flow)
+     - top
+     - detailed routing
+     - -0.028
+     - -0.647
+     - +0.010 (FF)
+     - 0
+     - 0
+     - 
+     - ``r23_halt_cancel.rst``
+   * - Same run: top after the setup ECO
+     - ac18e31
+     - top
+     - sign-off: SIGNOFF OPEN (two ``shift`` constraint items)
+     - +0.012
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0
+     - 31,156 cells, IR 1.69%
+     - ``r23_halt_cancel.rst``
+   * - Flat timing on the r23 levels
+     - ac18e31
+     - both
+     - flat timing: pass
+     - +0.012
+     - 0
+     - +0.010 (FF)
+     - 
+     - 
+     - 
+     - ``r23_flat_timing.rst``
