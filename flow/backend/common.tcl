@@ -97,6 +97,149 @@ proc hold_endpoints {path} {
   close $out
 }
 
+# PORT BUDGETS AT HOLD
+# A partition port's hold budget splits a path between the two levels. Repair meets
+# the whole path's slack and leaves the split open, so a side that gives more than
+# its share lets the other need more than its own. Two settings hold each level's
+# side to its share (specification, Partition port budgets).
+#
+# HOLD_BUDGET_PORTS (ports) and HOLD_BUDGET_PORT_EXTRA (ps): ports that the repair
+# takes against a minimum input or output delay that much lower than the SDC's, so
+# that the level's own side keeps to its budget with that much to spare.
+#
+# HOLD_BUDGET_PINS, HOLD_BUDGET_UNCERTAINTY, HOLD_BUDGET_LAUNCH and
+# HOLD_BUDGET_DERATE: clock pins of registers that capture a hardened block's
+# outputs, repaired against a larger hold uncertainty than the SDC's. The base is
+# HOLD_BUDGET_UNCERTAINTY (ps). Where the block's side of a path gives more than
+# HOLD_BUDGET_LAUNCH (ps, the block's output budget) over the block's mean register
+# arrival at FF, the pin takes the excess on top, so that the capture side is held
+# to its share whatever the block gives. The mean is the comment that the block's FF
+# view carries (flow/pea_cluster_views/liberty.tcl); HOLD_BUDGET_DERATE is the SDC's
+# early cell derate, which flat timing applies to the block's own clock tree.
+
+# Ports: the SDC's minimum port delays, as commands that set them again.
+proc backend_port_budget_set {} {
+  if {![info exists ::env(HOLD_BUDGET_PORTS)]} {
+    return {}
+  }
+  set names [lmap port [get_ports $::env(HOLD_BUDGET_PORTS)] {get_full_name $port}]
+  if {![llength $names]} {
+    utl::error FLW 85 "HOLD_BUDGET_PORTS: no port matches '$::env(HOLD_BUDGET_PORTS)'"
+  }
+  set path [file normalize hold_budget_ports.sdc]
+  write_sdc -digits 4 $path
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+  file delete $path
+  set restore {}
+  foreach line $lines {
+    if {![regexp {^(set_(?:input|output)_delay) (\S+) (.* -min .*) \[get_ports \{([^\}]+)\}\]$} $line -> command value words port]} {
+      continue
+    }
+    if {$port ni $names} {
+      continue
+    }
+    regsub { -add_delay} $words {} words
+    dict set restore $port "$command $value $words \[get_ports \{$port\}\]"
+    uplevel #0 "$command [expr {$value - $::env(HOLD_BUDGET_PORT_EXTRA)}] $words \[get_ports \{$port\}\]"
+  }
+  if {[dict size $restore] != [llength $names]} {
+    utl::error FLW 86 "HOLD_BUDGET_PORTS: [llength $names] ports, [dict size $restore] with a minimum port delay"
+  }
+  utl::report "Hold budget: [dict size $restore] ports repaired $::env(HOLD_BUDGET_PORT_EXTRA) ps beyond the SDC"
+  return $restore
+}
+
+# Mean register arrival at FF of each hardened block, from its FF view: {cell ps}
+proc backend_block_means {} {
+  set means {}
+  foreach lib $::env(LIBERTY_FAST) {
+    if {[file extension $lib] eq ".gz"} {
+      continue
+    }
+    set in [open $lib]
+    set text [read $in]
+    close $in
+    if {[regexp {/\* mean_register_arrival : ([-0-9.]+) \*/} $text -> mean]} {
+      if {![regexp {\mcell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text -> cell]} {
+        utl::error FLW 87 "$lib gives a mean register arrival but no cell"
+      }
+      dict set means $cell $mean
+    }
+  }
+  return $means
+}
+
+# Capture registers: the uncertainty of each budget pin, set on the pin; the pins.
+proc backend_hold_budget_set {} {
+  if {![info exists ::env(HOLD_BUDGET_PINS)]} {
+    return {}
+  }
+  set budget_pins [get_pins $::env(HOLD_BUDGET_PINS)]
+  if {![llength $budget_pins]} {
+    utl::error FLW 62 "HOLD_BUDGET_PINS: no pin matches '$::env(HOLD_BUDGET_PINS)'"
+  }
+  set base $::env(HOLD_BUDGET_UNCERTAINTY)
+  if {![info exists ::env(HOLD_BUDGET_LAUNCH)]} {
+    set_clock_uncertainty -hold $base $budget_pins
+    return $budget_pins
+  }
+  set means [backend_block_means]
+  if {![dict size $means]} {
+    utl::error FLW 88 "HOLD_BUDGET_LAUNCH: no view in LIBERTY_FAST gives a mean register arrival"
+  }
+  set budget $::env(HOLD_BUDGET_LAUNCH)
+  set derate $::env(HOLD_BUDGET_DERATE)
+  set raised 0
+  set worst 0.0
+  foreach clock_pin $budget_pins {
+    set excess 0.0
+    set inst [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+        continue
+      }
+      set ends [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        continue
+      }
+      set points [get_property [lindex $ends 0] points]
+      foreach point $points {
+        set out [get_property $point pin]
+        set block [get_cells -of_objects $out]
+        set cell [get_property $block ref_name]
+        if {![dict exists $means $cell] || [get_property $out direction] ne "output"} {
+          continue
+        }
+        set clocks [get_pins -of_objects $block -filter "direction == input && is_clock == 1"]
+        if {[llength $clocks] != 1} {
+          utl::error FLW 89 "[get_full_name $block]: [llength $clocks] clock pins, where one was expected"
+        }
+        set given [expr {[get_property $point arrival] - [get_property $clocks arrival_min_rise] - $derate * [dict get $means $cell]}]
+        set excess [expr {max($excess, $given - $budget)}]
+        break
+      }
+    }
+    set_clock_uncertainty -hold [expr {$base + $excess}] $clock_pin
+    if {$excess > 0} {
+      incr raised
+      set worst [expr {max($worst, $excess)}]
+    }
+  }
+  utl::report [format "Hold budget: %d capture pins, %d of them %.1f ps at most over %s ps" [llength $budget_pins] $raised $worst $base]
+  return $budget_pins
+}
+
+proc backend_hold_budget_unset {budget_pins restore} {
+  if {[llength $budget_pins]} {
+    unset_clock_uncertainty -hold $budget_pins
+  }
+  dict for {port command} $restore {
+    uplevel #0 $command
+  }
+}
+
 # Hold repair. HOLD_CELLS names delay cells that the platform's dont-use list bars
 # (ASAP7's HB*xp67 fall under *xp*) and that hold repair alone may take: the
 # resizer picks the buffer with the most hold delay per area, and one delay cell
@@ -111,21 +254,10 @@ proc backend_repair_hold {} {
     }
     unset_dont_use $cells
   }
-  # HOLD_BUDGET_PINS and HOLD_BUDGET_UNCERTAINTY (ps): registers repaired against a
-  # larger hold uncertainty than the SDC's, where a port budget gives their side of
-  # the path less than the whole slack
-  set budget_pins {}
-  if {[info exists ::env(HOLD_BUDGET_PINS)]} {
-    set budget_pins [get_pins $::env(HOLD_BUDGET_PINS)]
-    if {![llength $budget_pins]} {
-      utl::error FLW 62 "HOLD_BUDGET_PINS: no pin matches '$::env(HOLD_BUDGET_PINS)'"
-    }
-    set_clock_uncertainty -hold $::env(HOLD_BUDGET_UNCERTAINTY) $budget_pins
-  }
+  set restore [backend_port_budget_set]
+  set budget_pins [backend_hold_budget_set]
   set failed [catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations} message]
-  if {[llength $budget_pins]} {
-    unset_clock_uncertainty -hold $budget_pins
-  }
+  backend_hold_budget_unset $budget_pins $restore
   if {[llength $cells]} {
     set_dont_use $cells
   }

@@ -4,7 +4,8 @@
 # The cells of the setup paths that miss ECO_SETUP_MARGIN take the SLVT twin of their
 # master. The twins share the footprint and the pins, so no cell moves and no wire
 # changes, and the extracted parasitics stay valid. A swap on a hold path that falls
-# under ECO_HOLD_MARGIN at either corner is undone.
+# under ECO_HOLD_MARGIN at either corner, with the port budgets' uncertainties of the
+# hold repair (common.tcl), is undone.
 source [file dirname [info script]]/common.tcl
 backend_read 1
 
@@ -79,7 +80,9 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # HOLD
-# A swap on a hold path under the margin goes back to its master.
+# A swap on a hold path under the margin goes back to its master. The capture pins
+# of the port budgets keep the larger uncertainty that their repair took.
+set budget_pins [backend_hold_budget_set]
 for {set round 0} {$round < 10} {incr round} {
   set count 0
   foreach corner {slow fast} {
@@ -98,6 +101,8 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
+
+backend_hold_budget_unset $budget_pins {}
 
 # REPORTS
 set out [open eco/swaps.rpt w]
