@@ -694,6 +694,8 @@ Hold is checked at FF with a 15 ps balance error, and at SS with 30 ps:
 - On a chain or scan link, the sender's 65 ps less the balance error leaves at least 35 ps at the receiver, which covers its 30 ps input assumption.
 - ``scan_en`` has a minimum delay of 0, as at the top's pin.
 
+Hold repair meets a whole path's slack and would leave the split between the levels open, so the flows hold each side to its share (``flow/backend/common.tcl``). The cluster repairs its station outputs and ``scan_out`` against a minimum output delay 15 ps below the SDC's, so its side gives the 65 ps with 15 ps to spare. The top repairs the station registers that capture cluster outputs with a hold uncertainty of 20 ps, 10 more than the SDC's, plus whatever the cluster's side of the path gives beyond its 65 ps, measured from the mean register arrival that the cluster's FF view states. The station inputs have no such margin in the cluster's repair.
+
 .. list-table:: Cluster port budgets
    :header-rows: 1
 

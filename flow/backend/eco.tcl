@@ -5,7 +5,8 @@
 # master. The twins share the footprint and the pins, so no cell moves and no wire
 # changes, and the extracted parasitics stay valid. A swap on a hold path that falls
 # under ECO_HOLD_MARGIN at either corner, with the port budgets' uncertainties of the
-# hold repair (common.tcl), is undone.
+# hold repair (common.tcl), is undone. Then every pin over its slew limit gets the
+# SLVT twin of its net's driver.
 source [file dirname [info script]]/common.tcl
 backend_read 1
 
@@ -37,12 +38,11 @@ proc eco_twin {inst} {
 }
 
 proc eco_instances {path_ends} {
-  set block [ord::get_db_block]
   set found {}
   foreach path_end $path_ends {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [lsearch -exact $found $inst] < 0} {
         lappend found $inst
       }
@@ -104,6 +104,49 @@ for {set round 0} {$round < 10} {incr round} {
 
 backend_hold_budget_unset $budget_pins {}
 
+# SLEW
+# A pin over its slew limit takes the SLVT twin of its net's driver, which drives
+# the same wire harder on the same footprint. These swaps are not undone for hold;
+# the summary gives the hold slack after them.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set slew_before [llength [eco_slew_pins]]
+set slew_swapped {}
+for {set round 0} {$round < 5} {incr round} {
+  set count 0
+  foreach name [eco_slew_pins] {
+    set pin [get_pins $name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set twin [eco_twin $inst]
+    if {$twin ne ""} {
+      lappend slew_swapped [list [$inst getName] [[$inst getMaster] getName] $name]
+      replace_cell [get_cells [$inst getName]] $twin
+      incr count
+    }
+  }
+  if {!$count} {
+    break
+  }
+}
+set slew_after [eco_slew_pins]
+if {[llength $slew_after]} {
+  utl::warn FLW 90 "[llength $slew_after] pins stay over their slew limit: [lrange $slew_after 0 4]"
+}
+
 # REPORTS
 set out [open eco/swaps.rpt w]
 set kept 0
@@ -114,6 +157,12 @@ dict for {name master} $swapped {
     incr kept
   }
 }
+foreach swap $slew_swapped {
+  lassign $swap name master pin
+  set inst [[ord::get_db_block] findInst $name]
+  puts $out [format "%-70s %-28s %s (slew at %s)" $name $master [[$inst getMaster] getName] $pin]
+  incr kept
+}
 close $out
 set after_setup [sta::worst_slack -corner slow -max]
 set after_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
@@ -123,6 +172,8 @@ puts $out [format "setup_wns_ps_after %.1f" $after_setup]
 puts $out [format "hold_wns_ps_before %.1f" $before_hold]
 puts $out [format "hold_wns_ps_after %.1f" $after_hold]
 puts $out "cells_swapped $kept"
+puts $out "slew_pins_before $slew_before"
+puts $out "slew_pins_after [llength $slew_after]"
 close $out
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > eco/paths_max.rpt
 write_db eco.odb
