@@ -40,3 +40,5 @@ Run r21 repaired the group record of ``START``, which had recorded the named set
 Run r22 mended two faults of the ``START`` group logic that r21 had left. A cluster left behind by a ``START`` kept naming its old partners in its group record, so the hold of its own later ``START`` reached one member of a running group. And a member that took a ``START`` while draining after a halt started after the idle members. The records now partition the clusters, and a group starts only once all its members are halted, in one cycle. The cluster was built again, and the top was laid out again with a second electrical repair at global routing, which took the one slew miss of r21 away. The cluster signed off, and the top is open only on the two ``shift`` constraint items of r21 (runs/r22_start_release.rst).
 
 Run r23 made a ``HALT`` cancel a ``START`` that still waits for its group. The cluster drops the waiting ``START``, also in the cycle of its release, and the top's group logic reads the ``HALT`` at the same stage as a ``START``, so its records and program filter follow the cluster. A cancelled cluster stays in its group until the other members start, because a ``START`` takes effect only once every cluster of its group is halted. The cluster was built again and signed off. The top's detailed routing left setup 28.4 ps short, and a new ECO stage on the routed database swapped 268 cells of the failing paths to their SLVT twins, which moved no cell and no wire (runs/r23_halt_cancel.rst).
+
+Run r24 built both levels again from an empty ``build/``, with the RTL of r23 and a changed flow. The hold repair now holds each level's side of a station port to its budget: the cluster repairs its station outputs and ``scan_out`` 15 ps beyond their budget, and the top adds to the hold uncertainty of each station capture register what the cluster's side of the path gives beyond its 65 ps. The station output sides that r23 had left over their share came out within it on both sides. The top's first sign-off found one pin over its slew limit behind a station register, and the ECO stage now gives such drivers their SLVT twin. Writing that step showed that the stage had never swapped instances whose names hold brackets, and with those found the setup swaps gained 5.4 ps (runs/r24_hold_budgets.rst).

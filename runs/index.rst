@@ -556,3 +556,47 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 
      - ``r23_flat_timing.rst``
+   * - Hold budgets of the station ports: cluster from an empty build
+     - 3f3360b (flow)
+     - cluster
+     - sign-off: SIGNOFF PASS
+     - +0.009
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0
+     - 65,518 cells, 54.42%
+     - ``r24_hold_budgets.rst``
+   * - Same run: top, before its ECO
+     - 3f3360b (flow)
+     - top
+     - detailed routing
+     - -0.022
+     - 
+     - +0.016 (FF)
+     - 0
+     - 0
+     - 
+     - ``r24_hold_budgets.rst``
+   * - Same run: top after the setup and slew ECO
+     - f93c146
+     - top
+     - sign-off: SIGNOFF OPEN (two ``shift`` constraint items)
+     - +0.013
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 32,245 cells, IR 1.56%
+     - ``r24_hold_budgets.rst``
+   * - Flat timing on the r24 levels
+     - f93c146
+     - both
+     - flat timing: pass
+     - +0.012
+     - 0
+     - +0.007 (FF)
+     - 
+     - 
+     - 
+     - ``r24_flat_timing.rst``
