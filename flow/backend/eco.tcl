@@ -8,6 +8,8 @@
 # hold repair (common.tcl), is undone. Then every pin over its slew limit gets the
 # SLVT twin of its net's driver. Slew and hold misses that the swaps leave go to a
 # routed repair, which adds or resizes cells and routes their nets again.
+# Ports fed by a hardened block's output with no register between are held to the
+# block's output budget at setup (ECO_SETUP_BUDGET*) in the same swaps.
 source [file dirname [info script]]/common.tcl
 backend_read 1
 
@@ -57,6 +59,138 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set before_setup [sta::worst_slack -corner slow -max]
 set before_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 
+# PORT BUDGETS AT SETUP
+# A top port fed by a block's output with no register between has a path that the
+# block and the top share (specification, Partition port budgets). The whole path
+# is timed against the cycle, so the top's side can grow past its share while the
+# path keeps its slack. ECO_SETUP_BUDGET_PORTS are such ports, ECO_SETUP_BUDGET (ps)
+# is the block's output budget there, the outside share, and
+# ECO_SETUP_BUDGET_UNCERTAINTY (ps) the block's setup uncertainty. As in flat timing,
+# the block's side counts from its mean register arrival, taken from the clock pin's
+# late arrival and the comment of the block's SS view, to its output pin, and the
+# top's side is the rest of the cycle after the uncertainty and the slack. For the
+# swaps each port's maximum output delay is raised by what the block's side leaves
+# of its own share, so that the path's slack is what the top's side leaves of its
+# share. The SDC's delays are set again after the swaps.
+
+# Mean register arrival at SS of each hardened block, from its SS view: {cell ps}
+proc eco_block_means_slow {} {
+  set means {}
+  foreach lib $::env(LIBERTY) {
+    if {[file extension $lib] eq ".gz"} {
+      continue
+    }
+    set in [open $lib]
+    set text [read $in]
+    close $in
+    if {[regexp {/\* mean_register_arrival : ([-0-9.]+) \*/} $text -> mean]} {
+      if {![regexp {\mcell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text -> cell]} {
+        utl::error FLW 92 "$lib gives a mean register arrival but no cell"
+      }
+      dict set means $cell $mean
+    }
+  }
+  return $means
+}
+
+# One port: {outside_ps inside_ps slack_ps block_pin period_ps}, or {} with no path through a block
+proc eco_budget_sides {port means} {
+  set ends [find_timing_paths -to $port -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  set path [lindex $ends 0]
+  set slack [get_property $path slack]
+  set period [get_property [get_property $path endpoint_clock] period]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set block [get_cells -of_objects $pin]
+    set cell [get_property $block ref_name]
+    if {![dict exists $means $cell]} {
+      continue
+    }
+    set clocks [get_pins -of_objects $block -filter "direction == input && is_clock == 1"]
+    if {[llength $clocks] != 1} {
+      utl::error FLW 93 "[get_full_name $block]: [llength $clocks] clock pins, where one was expected"
+    }
+    set reference [expr {[get_property $clocks arrival_max_rise] + [dict get $means $cell]}]
+    set inside [expr {[get_property $point arrival] - $reference}]
+    set outside [expr {$period - $::env(ECO_SETUP_BUDGET_UNCERTAINTY) - $inside - $slack}]
+    return [list $outside $inside $slack [get_full_name $pin] $period]
+  }
+  return {}
+}
+
+# Worst margin of the top's side over the ports, and a report line for each port
+proc eco_budget_report {ports means} {
+  set worst ""
+  set lines {}
+  foreach port $ports {
+    lassign [eco_budget_sides $port $means] outside inside slack pin
+    if {$outside eq ""} {
+      utl::error FLW 97 "ECO_SETUP_BUDGET_PORTS: no path to [get_full_name $port] passes a block output"
+    }
+    set margin [expr {$::env(ECO_SETUP_BUDGET) - $outside}]
+    if {$worst eq "" || $margin < $worst} {
+      set worst $margin
+    }
+    lappend lines [format "%-16s %-44s outside %7.1f of %s ps, margin %+7.1f; inside %7.1f; slack %7.1f" \
+      [get_full_name $port] $pin $outside $::env(ECO_SETUP_BUDGET) $margin $inside $slack]
+  }
+  return [list $worst $lines]
+}
+
+set budget_ports {}
+set budget_restore {}
+if {[info exists ::env(ECO_SETUP_BUDGET_PORTS)] && $::env(ECO_SETUP_BUDGET_PORTS) ne ""} {
+  set budget_ports [get_ports $::env(ECO_SETUP_BUDGET_PORTS)]
+  if {[llength $budget_ports] != [llength $::env(ECO_SETUP_BUDGET_PORTS)]} {
+    utl::error FLW 94 "ECO_SETUP_BUDGET_PORTS: [llength $::env(ECO_SETUP_BUDGET_PORTS)] names, [llength $budget_ports] ports"
+  }
+  set budget_means [eco_block_means_slow]
+  if {![dict size $budget_means]} {
+    utl::error FLW 95 "ECO_SETUP_BUDGET_PORTS: no view in LIBERTY gives a mean register arrival"
+  }
+  # The SDC's maximum output delays of those ports, as commands that set them again
+  set names [lmap port $budget_ports {get_full_name $port}]
+  set path [file normalize eco/setup_budget_ports.sdc]
+  write_sdc -digits 4 $path
+  set in [open $path]
+  set lines [split [read $in] \n]
+  close $in
+  file delete $path
+  foreach line $lines {
+    if {![regexp {^set_output_delay (\S+) (.* -max .*) \[get_ports \{([^\}]+)\}\]$} $line -> value words name]} {
+      continue
+    }
+    if {$name ni $names} {
+      continue
+    }
+    regsub { -add_delay} $words {} words
+    dict set budget_restore $name [list $value $words]
+  }
+  if {[dict size $budget_restore] != [llength $names]} {
+    utl::error FLW 96 "ECO_SETUP_BUDGET_PORTS: [llength $names] ports, [dict size $budget_restore] with a maximum output delay"
+  }
+  lassign [eco_budget_report $budget_ports $budget_means] budget_before budget_lines_before
+  dict for {name setting} $budget_restore {
+    lassign $setting value words
+    lassign [eco_budget_sides [get_ports $name] $budget_means] outside inside slack pin period
+    if {$outside eq ""} {
+      utl::error FLW 97 "ECO_SETUP_BUDGET_PORTS: no path to $name passes a block output"
+    }
+    set left [expr {$period - $::env(ECO_SETUP_BUDGET_UNCERTAINTY) - $::env(ECO_SETUP_BUDGET) - $inside}]
+    if {$left > 0} {
+      uplevel #0 "set_output_delay [expr {$value + $left}] $words \[get_ports \{$name\}\]"
+    }
+  }
+  utl::report [format "Setup budget: %d ports, least margin of the top's side %+.1f ps" \
+    [llength $budget_ports] $budget_before]
+}
+
 # SWAPS
 set swapped [dict create]
 for {set round 0} {$round < 30} {incr round} {
@@ -77,6 +211,13 @@ for {set round 0} {$round < 30} {incr round} {
   puts "ECO round $round: [llength $misses] endpoints under the margin, $count cells swapped"
   if {!$count} {
     break
+  }
+}
+
+if {[dict size $budget_restore]} {
+  dict for {name setting} $budget_restore {
+    lassign $setting value words
+    uplevel #0 "set_output_delay $value $words \[get_ports \{$name\}\]"
   }
 }
 
@@ -263,6 +404,17 @@ puts $out "slew_pins_before $slew_before"
 puts $out "slew_pins_after [llength $slew_after]"
 puts $out "routed_repair_cells $routed_cells"
 puts $out "routed_repair_nets $routed_nets"
+if {[llength $budget_ports]} {
+  lassign [eco_budget_report $budget_ports $budget_means] budget_after budget_lines_after
+  puts $out [format "setup_budget_margin_ps_before %.1f" $budget_before]
+  puts $out [format "setup_budget_margin_ps_after %.1f" $budget_after]
+  set report [open eco/setup_budget.rpt w]
+  puts $report "Before the swaps\n[join $budget_lines_before \n]\n\nAfter the ECO\n[join $budget_lines_after \n]"
+  close $report
+  if {$budget_after < 0} {
+    utl::warn FLW 98 [format "The top's side of a budget port is %.1f ps past its share (eco/setup_budget.rpt)" [expr {-$budget_after}]]
+  }
+}
 close $out
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > eco/paths_max.rpt
 write_db eco.odb
