@@ -128,6 +128,7 @@ own-script-tests:
 	$(call expect_fail,util_channels,scripts/util_channels/run tests/cases/util_bad/util_bad.def \
 	  tests/cases/util_bad/util_bad.def)
 	tests/cases/flat_timing_bad/check $(CURDIR)/$(OWN)/flat_timing_selftest
+	tests/cases/flat_timing_r24/check $(CURDIR)/$(OWN)/flat_timing_r24
 	$(call expect_fail,exception_use,scripts/exception_use/run pea_top \
 	  "tests/cases/flat_timing_bad/pea_top.v tests/cases/flat_timing_bad/pea_cluster.v" tests/cases/flat_timing_bad/pea_top.spef \
 	  tests/cases/flat_timing_bad/pea_top.sdc tests/cases/exception_use_bad/unused.sdc func $(call kit_liberty,SS,R))
