@@ -72,6 +72,11 @@ set before_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_sla
 # swaps each port's maximum output delay is raised by what the block's side leaves
 # of its own share, so that the path's slack is what the top's side leaves of its
 # share. The SDC's delays are set again after the swaps.
+# The view ends the block's side at its pin, where flat timing ends it at the last
+# cell inside the block, so the block's own wire to the pin counts as the top's in
+# flat timing but not here. ECO_SETUP_BUDGET_MARGIN (ps) is kept below the share
+# for that wire and for the difference between the view's mean register arrival
+# and the flat one.
 
 # Mean register arrival at SS of each hardened block, from its SS view: {cell ps}
 proc eco_block_means_slow {} {
@@ -182,7 +187,8 @@ if {[info exists ::env(ECO_SETUP_BUDGET_PORTS)] && $::env(ECO_SETUP_BUDGET_PORTS
     if {$outside eq ""} {
       utl::error FLW 97 "ECO_SETUP_BUDGET_PORTS: no path to $name passes a block output"
     }
-    set left [expr {$period - $::env(ECO_SETUP_BUDGET_UNCERTAINTY) - $::env(ECO_SETUP_BUDGET) - $inside}]
+    set share [expr {$::env(ECO_SETUP_BUDGET) - $::env(ECO_SETUP_BUDGET_MARGIN)}]
+    set left [expr {$period - $::env(ECO_SETUP_BUDGET_UNCERTAINTY) - $share - $inside}]
     if {$left > 0} {
       uplevel #0 "set_output_delay [expr {$value + $left}] $words \[get_ports \{$name\}\]"
     }
