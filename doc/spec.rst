@@ -485,9 +485,9 @@ Budgets are the external delay on each side of the port, counted from the mean c
      - 40% of the period
      - 4.0 ns
 
-The outside of every top-level port belongs to the chip, so flat timing of the routed levels measures only our side of it (record "Flat timing of run r20"). Our side of an input counts from the port, so the driving cell's delay stays outside, and our side of an output ends at the port with its load. Both count from the mean clock arrival at the top's registers, taken late at SS and early at FF as the SDC's reference pin is. At setup our side has the period less the 35 ps uncertainty and the outside budget. At hold an input may need at most the 0 ps minimum delay, and an output must hold for at least the 10 ps hold uncertainty.
+The outside of every top-level port belongs to the chip, so flat timing of the routed levels measures only our side of it (record "Flat timing of run r26"). Our side of an input counts from the port, so the driving cell's delay stays outside, and our side of an output ends at the port with its load. Both count from the mean clock arrival at the top's registers, taken late at SS and early at FF as the SDC's reference pin is. At setup our side has the period less the 35 ps uncertainty and the outside budget. At hold an input may need at most the 0 ps minimum delay, and an output must hold for at least the 10 ps hold uncertainty.
 
-.. list-table:: Our side of the top-level ports in ``func``, run r20 (ps)
+.. list-table:: Our side of the top-level ports in ``func``, run r26 (ps)
    :header-rows: 1
 
    * - Ports
@@ -499,90 +499,90 @@ The outside of every top-level port belongs to the chip, so flat timing of the r
      - Margin at FF
    * - ``tile_*`` inputs
      - 655
-     - 624.5
-     - +30.5
+     - 583.7
+     - +71.3
      - 0
-     - -29.3
-     - +29.3
+     - -16.5
+     - +16.5
    * - ``tile_tready``
      - 655
-     - 271.1
-     - +383.9
+     - 264.5
+     - +390.5
      - 10
-     - 95.6
-     - +85.6
+     - 92.5
+     - +82.5
    * - ``res_tready``
      - 590
-     - 488.2
-     - +101.8
+     - 499.1
+     - +90.9
      - 0
-     - -8.9
-     - +8.9
+     - -22.1
+     - +22.1
    * - ``res_*`` outputs
      - 590
-     - 410.5
-     - +179.5
+     - 392.4
+     - +197.6
      - 10
-     - 118.9
-     - +108.9
+     - 112.9
+     - +102.9
    * - ``fab_in_*``
      - 715
-     - 436.8
-     - +278.2
+     - 425.8
+     - +289.2
      - 0
-     - -32.1
-     - +32.1
+     - -34.4
+     - +34.4
    * - ``fab_out_*``
      - 715
-     - 511.8
-     - +203.2
+     - 563.2
+     - +151.8
      - 10
-     - 153.0
-     - +143.0
+     - 168.6
+     - +158.6
    * - APB inputs
      - 2,715
-     - 256.5
-     - +2,458.5
+     - 258.2
+     - +2,456.8
      - 0
-     - -23.5
-     - +23.5
+     - -28.1
+     - +28.1
    * - APB outputs, ``irq``
      - 2,715
-     - 299.2
-     - +2,415.8
+     - 300.7
+     - +2,414.3
      - 10
-     - 70.2
-     - +60.2
+     - 63.0
+     - +53.0
    * - ``scan_mode``, ``scan_en``, ``scan_in[4:0]``
      - 715
-     - 417.7
-     - +297.3
+     - 428.1
+     - +286.9
      - 0
-     - -34.8
-     - +34.8
+     - -28.4
+     - +28.4
    * - ``scan_out[4:0]``
      - 715
-     - 427.9
-     - +287.1
+     - 406.6
+     - +308.4
      - 10
-     - 58.2
-     - +48.2
+     - 62.9
+     - +52.9
    * - ``scan_in[5]``
      - 2,965
-     - 153.8
-     - +2,811.2
+     - 146.4
+     - +2,818.6
      - 0
-     - -29.0
-     - +29.0
+     - -26.5
+     - +26.5
    * - ``scan_out[5]``
      - 2,965
-     - 181.2
-     - +2,783.8
+     - 175.6
+     - +2,789.4
      - 10
-     - 75.1
-     - +65.1
+     - 73.3
+     - +63.3
 
-Every port keeps its budget. The tightest is the tile inputs' setup, +30.5 ps on our side, against +9.8 ps of slack on the same path (``tile_tvalid`` into ``u_tile_slice/ready``). The difference is where the input delay starts. In the flat session the SDC's reference pin is chosen among all registers, and the clusters' registers, which are most of them, arrive 20.5 ps after the top's at SS (late arrivals). At FF the least margin is +8.9 ps, on ``res_tready``. The figures for ``shift`` are in the record.
+Every port keeps its budget. The tightest is the tile inputs' setup, +71.3 ps on our side, against +52.7 ps of slack on the same path. The difference is where the input delay starts. In the flat session the SDC's reference pin is chosen among all registers, and the clusters' registers, which are most of them, arrive 18.8 ps after the top's at SS (late means of 839.2 and 820.4 ps). At FF the least margin is +16.5 ps, on the tile inputs. The figures for ``shift`` are in the record.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -696,6 +696,8 @@ Hold is checked at FF with a 15 ps balance error, and at SS with 30 ps:
 
 Hold repair meets a whole path's slack and would leave the split between the levels open, so the flows hold each side to its share (``flow/backend/common.tcl``). The cluster repairs its station outputs and ``scan_out`` against a minimum output delay 15 ps below the SDC's, so its side gives the 65 ps with 15 ps to spare. The top repairs the station registers that capture cluster outputs with a hold uncertainty of 20 ps, 10 more than the SDC's, plus whatever the cluster's side of the path gives beyond its 65 ps, measured from the mean register arrival that the cluster's FF view states. The station inputs have no such margin in the cluster's repair.
 
+Setup repair times a whole path against the cycle in the same way, so a side can grow past its share while the path keeps its slack. Cluster 7's ``scan_out`` pins feed the top's ``scan_out[3:0]`` with no register of the top between, and the top's side of that path, its route to the pins and their 500 ps output delay, has the cluster's output budget of 650 ps. The top's ECO stage holds it there (``flow/backend/eco.tcl``, ``ECO_SETUP_BUDGET*`` in ``flow/Makefile.top``). For its SLVT swaps it raises each pin's maximum output delay by what the cluster's side leaves of its 565 ps, counted from the mean register arrival that the cluster's SS view states, so that the path's slack is what the top's side leaves of its share. It keeps 30 ps below the share, because the view ends the cluster's side at its pin, where flat timing ends it at the cluster's last cell, so the cluster's own wire to the pin counts outside only in flat timing.
+
 .. list-table:: Cluster port budgets
    :header-rows: 1
 
@@ -734,9 +736,9 @@ Hold repair meets a whole path's slack and would leave the split between the lev
 
 Every output carries 15 fF, the 78 um of M4 to a station and its input pin. Inputs, ``clk`` included, are driven by a BUFx4_ASAP7_75t_R. The session that writes the cluster's timing views leaves the drivers out, because a driver on ``clk`` would be folded into every arc of the views.
 
-Flat timing of the routed levels shows what each side of a cluster port uses (record "Flat timing of run r20"). A path crosses the partition edge at the first leaf pin inside the cluster on an input and at the last leaf pin inside it on an output, so the wire between that pin and the edge counts as outside. Both sides count from the mean clock arrival at the registers of the cluster instance that owns the port, late at SS and early at FF as the SDC's reference pin is taken. At setup the two sides and the slack share the 1,215 ps. At hold the driving side must give at least the split and the receiving side may need at most the split, which is 30 ps on an input and 65 ps on an output (the 10 ps hold uncertainty included). The clock reconvergence credit of a path stays with the side that captures it. Each side's figure is its least margin over the worst path to each endpoint of the group, in all eight clusters. No path here starts or ends at an SRAM.
+Flat timing of the routed levels shows what each side of a cluster port uses (``scripts/flat_timing/run``; record "Flat timing of run r26"). A path crosses the partition edge at the first leaf pin inside the cluster on an input and at the last leaf pin inside it on an output, so the wire between that pin and the edge counts as outside. Both sides count from the mean clock arrival at the registers of the cluster instance that owns the port, late at SS and early at FF as the SDC's reference pin is taken. At setup the two sides and the slack share the 1,215 ps. At hold the driving side must give at least the split and the receiving side may need at most the split, which is 30 ps on an input and 65 ps on an output (the 10 ps hold uncertainty included). The clock reconvergence credit of a path stays with the side that captures it. Each side's figure is its least margin over the worst path to each endpoint of the group, in all eight clusters. No path here starts or ends at an SRAM. A side past its share fails flat timing unless ``scripts/flat_timing/pending`` lists it with the figure of the run.
 
-.. list-table:: Cluster ports at setup, SS, ``func``, run r20 (ps)
+.. list-table:: Cluster ports at setup, SS, ``func``, run r26 (ps)
    :header-rows: 1
 
    * - Ports
@@ -748,48 +750,48 @@ Flat timing of the routed levels shows what each side of a cluster port uses (re
      - Margin
    * - Station inputs
      - 665
-     - 309.4
-     - +355.6
+     - 318.1
+     - +346.9
      - 550
-     - 320.2
-     - +229.8
+     - 316.1
+     - +233.9
    * - Station outputs
      - 590
-     - 212.6
-     - +377.4
+     - 277.2
+     - +312.8
      - 625
-     - 311.3
-     - +313.7
+     - 255.1
+     - +369.9
    * - ``chain_prev_in``, ``chain_next_in``
      - 665
-     - 331.6
-     - +333.4
+     - 334.5
+     - +330.5
      - 550
-     - 446.5
-     - +103.5
+     - 491.8
+     - +58.2
    * - ``chain_prev_out``, ``chain_next_out``
      - 590
-     - 456.2
-     - +133.8
+     - 505.0
+     - +85.0
      - 625
-     - 318.9
-     - +306.1
+     - 326.8
+     - +298.2
    * - ``scan_in``
      - 735
-     - 683.1
-     - +51.9
+     - 700.1
+     - +34.9
      - 480
-     - 309.9
-     - +170.1
+     - 291.1
+     - +188.9
    * - ``scan_out``
      - 650
-     - 667.1
-     - -17.1
+     - 623.0
+     - +27.0
      - 565
-     - 339.2
-     - +225.8
+     - 305.1
+     - +259.9
 
-.. list-table:: Cluster ports at hold, FF, ``func``, run r20 (ps)
+.. list-table:: Cluster ports at hold, FF, ``func``, run r26 (ps)
    :header-rows: 1
 
    * - Ports
@@ -800,50 +802,44 @@ Flat timing of the routed levels shows what each side of a cluster port uses (re
      - Margin
    * - Station inputs
      - 30
-     - gives 54.7
-     - +24.7
-     - needs 31.9
-     - -1.9
+     - gives 63.7
+     - +33.7
+     - needs 25.7
+     - +4.3
    * - Station outputs
      - 65
-     - needs 61.6
-     - +3.4
-     - gives 72.0
-     - +7.0
+     - needs 41.1
+     - +23.9
+     - gives 75.5
+     - +10.5
    * - ``chain_prev_in``, ``chain_next_in``
      - 30
-     - gives 75.4
-     - +45.4
-     - needs -27.5
-     - +57.5
+     - gives 79.5
+     - +49.5
+     - needs -26.6
+     - +56.6
    * - ``chain_prev_out``, ``chain_next_out``
      - 65
-     - needs -10.4
-     - +75.4
-     - gives 91.4
-     - +26.4
+     - needs -12.1
+     - +77.1
+     - gives 95.1
+     - +30.1
    * - ``scan_in``
      - 30
-     - gives 66.0
-     - +36.0
-     - needs 28.7
-     - +1.3
+     - gives 57.6
+     - +27.6
+     - needs 28.2
+     - +1.8
    * - ``scan_out``
      - 65
-     - needs 1.7
-     - +63.3
-     - gives 82.2
-     - +17.2
+     - needs 4.2
+     - +60.8
+     - gives 79.2
+     - +14.2
 
-In run r20 every path keeps positive slack, and three sides run over their budget:
+In ``func`` every side keeps to its share. The outside of ``scan_out`` is the tightest at setup after ``scan_in``'s: on cluster 7 it is the top's route to the ``scan_out[3:0]`` pins and their output delay, which the top's ECO stage holds to the share. In ``shift``, where the scan ports carry data, the inside of ``scan_en`` at hold needs 12.5 ps against its split of 0 ps, while its outside gives 370.7 ps. The split is the minimum input delay of ``scan_en`` in the cluster's constraints, and the cluster's own sign-off holds ``scan_en`` at 1 in ``shift`` and does not time it there. That side stays listed in ``scripts/flat_timing/pending`` until the split is changed and the cluster is signed off against it.
 
-- The outside of ``scan_out`` takes 667.1 ps of its 650 at setup. The last cluster's ``scan_out`` drives the top's ``scan_out[3:0]`` pins, whose output delay is the top's 40% of the period rather than a neighbour's ``scan_in`` budget. The path keeps +307.7 ps, and in ``shift``, where the scan ports carry data, the outside keeps +857.9 ps.
-- The inside of the station inputs needs 31.9 ps at hold against 30, in cluster 0. Its outside gives 54.7 ps, and the group's worst path keeps +39.8 ps.
-- In ``shift`` the inside of the station inputs needs the same 31.9 ps at hold, on the same path, with 24.7 ps to spare outside.
-
-In run r21 (record "Flat timing of run r21"), with the repaired group record and ``scan_en`` timed in ``shift``, every path keeps positive slack and six sides run over: ``scan_out`` outside at setup by 15.1 ps, the station inputs inside at hold by 1.0 ps and the station outputs outside at hold by 4.5 ps in both modes, and the inside of ``scan_en`` at hold in ``shift`` by 14.6 ps, where its outside gives 369.3 ps.
-
-The chain inputs' inside is the largest share taken at setup, 446.5 of 550 ps, through the operand select into the R-stage register.
+The chain inputs' inside is the largest share taken at setup, 491.8 of 550 ps, through the operand select into the R-stage register.
 
 Power estimate
 ~~~~~~~~~~~~~~
