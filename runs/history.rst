@@ -44,3 +44,5 @@ Run r23 made a ``HALT`` cancel a ``START`` that still waits for its group. The c
 Run r24 built both levels again from an empty ``build/``, with the RTL of r23 and a changed flow. The hold repair now holds each level's side of a station port to its budget: the cluster repairs its station outputs and ``scan_out`` 15 ps beyond their budget, and the top adds to the hold uncertainty of each station capture register what the cluster's side of the path gives beyond its 65 ps. The station output sides that r23 had left over their share came out within it on both sides. The top's first sign-off found one pin over its slew limit behind a station register, and the ECO stage now gives such drivers their SLVT twin. Writing that step showed that the stage had never swapped instances whose names hold brackets, and with those found the setup swaps gained 5.4 ps (runs/r24_hold_budgets.rst).
 
 Run r25 added two bench checks after two one-line faults of the result collector had passed every run: reduced sums now leave the 32-bit range in both directions, and the core reset now meets a full result path. A build of b23ac83 from an empty ``build/`` had failed the top's sign-off on one slew pin behind a station capture register and on one hold path that run r24 had met. The ECO stage now checks the hold paths of every cell that it swaps and adds a routed repair for the misses that the swaps leave. The routed repair was tried on the cluster only, and the top was not signed off again, so both items stay pending (runs/r25_collector_checks.rst).
+
+Run r26 finished the top that r25 had started from an empty ``build/``. The top's side of ``scan_out``, cluster 7's route to the ``scan_out[3:0]`` pins and their output delay, had run 1.2 to 24.4 ps past its share in flat timing from r22 to r24, because the top timed that path only against the cycle and flat timing judged only slacks. The ECO stage now measures that side as flat timing does and swaps the route's buffers to SLVT where it comes within 30 ps of the share. Its first form kept the full share and left one port 15.2 ps past it in flat timing, because the cluster's view hides the cluster's own wire to the pin. Flat timing now fails on any side past its share that its pending list does not name with the run's figure, and judged on r24's figures it fails on ``scan_out``. The top signed off without the slew and hold misses of the b23ac83 build, which this machine's build, repeating r24, never showed. The inside of ``scan_en`` at hold in ``shift``, the cluster's side, stays listed.

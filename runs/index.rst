@@ -633,3 +633,36 @@ One row per run that reached a stage. WNS and TNS are setup at SS in ``func``, h
      - 
      - 7 hold buffers, 12 nets, 1,120 routing violations when stopped
      - ``r25_collector_checks.rst``
+   * - Scan_out share: the top from r25's global routing, detailed routing and first ECO (full share)
+     - 4f9a11d (flow)
+     - top
+     - ECO, flat timing of ``func`` at SS on copies
+     - +0.013
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - ``scan_out`` outside 665.2 of 650 ps (flat)
+     - ``r26_scan_out_budget.rst``
+   * - Same run: ECO again, 30 ps below the share
+     - 0a1c3a9
+     - top
+     - sign-off: SIGNOFF OPEN (two ``shift`` constraint items)
+     - +0.013
+     - 0
+     - +0.015 (FF)
+     - 0
+     - 0
+     - 32,245 cells, IR 1.56%
+     - ``r26_scan_out_budget.rst``
+   * - Flat timing on the r26 levels
+     - 16d0b84
+     - both
+     - flat timing: pass, one side pending
+     - +0.012
+     - 0
+     - +0.007 (FF)
+     - 
+     - 
+     - ``scan_out`` outside 623.0 of 650 ps
+     - ``r26_flat_timing.rst``
