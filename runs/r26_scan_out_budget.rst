@@ -106,3 +106,4 @@ What was not run
 - Where the build of b23ac83 that failed on other machines departed from r24 is still not known. This build repeats r24 up to the ECO stage (the same cell count at global routing and the same setup figures before the swaps) and does not show the slew pin or the hold path.
 - The routed repair of the ECO stage did not start on the top. It is still shown only on the cluster, where its detailed routing was stopped in its second pass (runs/r25_collector_checks.rst).
 - ``make handoff`` was not run.
+- ``eco_block_means_slow`` in ``flow/backend/eco.tcl`` repeats ``backend_block_means`` of ``flow/backend/common.tcl`` with the SS views in place of the FF ones. Joining them means changing ``common.tcl``, an input of every cluster stage, and rebuilding the cluster, so they stay apart for now.
