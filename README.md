@@ -94,4 +94,4 @@ The project needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (`$FLO
 | `make handoff` | Every hand-off view of both levels into `build/handoff/`, with its manifest and the views' own check |
 | `make block-facts FACTS_RUN=rNN` | The pin and clock tables of the integration notes, from the final databases |
 
-`build/` holds everything that is built, and each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores, `make -j 3 signoff` took 2 h 49 min (runs/r20). CI (`.ci/run`, which calls `make -j 5 check`) passed in 28 min 5 s from a clean clone at commit 3f3360b, at low priority beside the cluster's layout, and in 16 min 1 s at 1731825. The later commits change the top's ECO stage, which `make check` does not run, documents, run records and, in r25, the bench. `.ci/run` passed in a clean clone of 5ed9aee in about 39 min, beside the top's detailed routing. The later commits change only run records and this file. Documents are in `doc/` (specification, interface note, integration notes, design review), the runs table and records in `runs/`, and the account of past runs in `runs/history.rst`.
+`build/` holds everything that is built, and each stage reruns when the content of its inputs changes. From an empty `build/` on 15 cores, `make -j 3 signoff` took 2 h 49 min (runs/r20). CI (`.ci/run`, which calls `make -j 5 check`) passed in 28 min 5 s from a clean clone at commit 3f3360b, at low priority beside the cluster's layout, and in 16 min 1 s at 1731825. `.ci/run` passed in a clean clone of 16d0b84 in 33 min 51 s, at low priority beside the top's sign-off, with the flat timing self-test and the r24 share judgement of r26. The later commits change only run records and this file. Documents are in `doc/` (specification, interface note, integration notes, design review), the runs table and records in `runs/`, and the account of past runs in `runs/history.rst`.
